@@ -59,3 +59,13 @@ output_ns = [0.0, 0.56]
 [[goal]]
 figure = "bench_lane_throughput"   # coefficients per lane per cycle, peak workload, steady state
 min = 0.99
+
+[[goal]]
+figure = "bench_mixed_throughput"  # the same on a stream of every size, standard and scan, large units among small ones
+min = 0.99
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"            # 298.512 x 186.570 um, from the 54% starting utilization at RTL freeze
+max = 55694
