@@ -93,14 +93,15 @@ initialize_floorplan -site $::env(SITE) -die_area "0 0 $width $height" -core_are
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # MACRO BAND
-# Width beyond the minimum band is shared out among the channels, less two sites a lane for rounding onto the site
-# grid. The band sits flush with the north edge, on the M4 track grid of the macro pins.
-set channel [expr {$channel + ($core_width - $lane_count * $lane_width) / (2 * $lane_count)}]
+# Each lane's macros sit flush with the north edge with a channel at every pin edge. The band width left over goes to
+# logic beside the macros in strips of equal width: the input logic at the west end, the clock root between the lanes
+# and the output logic at the east end.
+set strip [expr {floor(($core_width - $lane_count * $lane_width) / ($lane_count + 1) / $site_width) * $site_width}]
 set band_y [expr {floor(($core_top - $band_height) / 0.048) * 0.048}]
 set logic_height [expr {$band_y - $margin}]
 set channels {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set x [expr {$margin + $lane * ($lane_width + 2 * ($channel - $::env(CHANNEL_WIDTH)))}]
+  set x [expr {$margin + $strip + $lane * ($lane_width + $strip)}]
   lappend channels [list $x [expr {$x + $channel}]]
   set coefficient_x [expr {ceil(($x + $channel) / $site_width) * $site_width}]
   set survivor_a_x [expr {$coefficient_x + $coefficient_width}]
@@ -142,6 +143,7 @@ puts $summary [format "core                    %.3f x %.3f um" $core_width $core
 puts $summary [format "utilization             %.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $summary [format "band                    y %.3f to %.3f um" $band_y [expr {$band_y + $band_height}]]
 puts $summary [format "channel width           %.2f um" $channel]
+puts $summary [format "logic strip width       %.2f um" $strip]
 close $summary
 puts [exec cat $::env(OUT)/floorplan.txt]
 

@@ -6,20 +6,28 @@ set dbu [$block getDbUnitsPerMicron]
 
 # REGIONS
 # Before placement the power is spread by region. In this scratch session the design's unplaced cells are taken out,
-# and tap cells set at a fine pitch along every row below the macro band carry the logic area's density for the row
-# area that they stand for. Each macro draws its own figure.
+# and tap cells set at a fine pitch along every row outside the channels carry the logic density for the row area that
+# they stand for. Each macro draws its own figure.
 set db [ord::get_db]
-set core [$block getCoreArea]
-set band_y [$core yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] > [$core yMax] - $dbu} {
-    set band_y [expr {min($band_y, [[$inst getBBox] yMin])}]
-  }
-}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && ![$inst isPlaced]} {
     odb::dbInst_destroy $inst
   }
+}
+
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend channels [$blockage getBBox]
+  }
+}
+proc in_channel {x y channels} {
+  foreach box $channels {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set carrier [$db findMaster $::env(TAP_CELL)]
@@ -28,9 +36,9 @@ set carriers {}
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] > $band_y} continue
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
   for {set x [$box xMin]} {$x + [$carrier getWidth] <= [$box xMax]} {incr x $step} {
+    if {[in_channel $x [$box yMin] $channels]} continue
+    set row_area [expr {$row_area + double($step) * [$box dy] / ($dbu * $dbu)}]
     set inst [odb::dbInst_create $block $carrier "ir_load_[llength $carriers]"]
     $inst setOrient [$row getOrient]
     $inst setLocation $x [$box yMin]
