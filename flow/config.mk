@@ -52,7 +52,7 @@ CORE_UTILIZATION = 0.54
 CORE_ASPECT = 1.6
 CORE_MARGIN = 1.08
 SITE = asap7sc7p5t
-CHANNEL_WIDTH = 14
+CHANNEL_WIDTH = 16
 CHANNEL_MOUTH_DEPTH = 10
 CHANNEL_MOUTH_DENSITY = 50
 MACRO_HALO = 2
@@ -77,7 +77,7 @@ BUMP_FIRST = 25
 BUMP_PAD = 16
 M5_WIDTH = 0.12
 M5_SPACING = 0.072
-M5_PITCH = 5.4
+M5_PITCH = 10.8
 M5_OFFSET = 0.3
 M6_WIDTH = 0.288
 M6_SPACING = 0.096
@@ -109,7 +109,7 @@ IR_CARRIER_PITCH = 2.7
 export LOGIC_POWER_DENSITY MACRO_POWER_MW IR_SUPPLY IR_LIMIT_PCT IR_CARRIER_PITCH
 
 # PLACEMENT
-PLACE_DENSITY = 0.62
+PLACE_DENSITY = 0.56
 PORT_BUFFER = BUFx4_ASAP7_75t_$(VT_FIRST)
 export PLACE_DENSITY PORT_BUFFER
 
@@ -117,36 +117,46 @@ export PLACE_DENSITY PORT_BUFFER
 SCAN_CHAINS = 12
 SCAN_BUFFER = BUFx2_ASAP7_75t_$(VT_FIRST)
 export SCAN_CHAINS SCAN_BUFFER
-ROUTING_LAYER_ADJUSTMENT = 0.25
-export ROUTING_LAYER_ADJUSTMENT
+# GLOBAL ROUTE
+# Capacity held back by layer. The first route, with 0.25 on every layer, filled M2 to M4 to 41, 35 and 32% and left
+# M7 nearly empty, and the detailed router's first pass ended with 55,000 violations, three quarters of them on M2
+# and M3. M2 carries the cells' pin access, so it is held back most.
+ROUTING_LAYER_ADJUSTMENTS = M2 0.55 M3 0.45 M4 0.4 M5 0.3 M6 0.25 M7 0.25
+export ROUTING_LAYER_ADJUSTMENTS
 
 # CLOCK TREE
 # SLVT buffers, because the same tree in LVT buffers gave a mean register arrival of 424 ps at SS after placement
-# against 365 ps in SLVT. A leaf drives at most 32 registers within 50 um, and a clock gate at most 96 after cloning,
-# which keeps every gate's subtree to two levels.
+# against 365 ps in SLVT. A leaf drives at most 32 registers within 50 um, and a clock gate at most 32 after cloning,
+# so that a gate's subtree is one cluster. With 96 a gate had two buffer levels below it, and the ungated branches
+# were padded with delay buffers to match.
 CLOCK_VT = SL
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_$(CLOCK_VT)
 CTS_BUFFERS = BUFx4_ASAP7_75t_$(CLOCK_VT) BUFx8_ASAP7_75t_$(CLOCK_VT) BUFx12_ASAP7_75t_$(CLOCK_VT)
 CTS_CLUSTER_SIZE = 32
 CTS_CLUSTER_DIAMETER = 50
-CLOCK_GATE_SINKS = 96
+CLOCK_GATE_CELL = ICGx2_ASAP7_75t_$(CLOCK_VT)
+CLOCK_GATE_SINKS = 32
 MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_$(CLOCK_VT)
-MACRO_CLOCK_EARLY = 35
+MACRO_CLOCK_EARLY = 20
 MACRO_BUFFER_DELAY = 30
 MACRO_CLOCK_PS_PER_UM = 0.3
 MACRO_CLOCK_ROUNDS = 4
-MACRO_CLOCK_TOLERANCE = 10
+MACRO_CLOCK_TOLERANCE = 6
 SETUP_MARGIN = 10
 HOLD_MARGIN = 15
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_GATE_SINKS SETUP_MARGIN HOLD_MARGIN
+export CLOCK_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_GATE_SINKS SETUP_MARGIN HOLD_MARGIN
 export MACRO_CLOCK_BUFFER MACRO_CLOCK_EARLY MACRO_BUFFER_DELAY MACRO_CLOCK_PS_PER_UM MACRO_CLOCK_ROUNDS MACRO_CLOCK_TOLERANCE
 
 # DETAILED ROUTE
-# One pass of the detailed router takes 20 to 48 minutes and up to 47 GB on this design, and the first pass left about
-# 55,000 violations for the later ones. The router stops after its pass numbered DETAIL_ROUTE_PASSES, counting from
-# 0, so 1 gives two passes, cut so that a whole sign-off run fits in the time we had. The router's default is 64, and
-# the violations left stand as misses.
-DETAIL_ROUTE_PASSES = 1
+# The router stops after its pass numbered DETAIL_ROUTE_PASSES, counting from 0, or earlier once no violation is
+# left. With 8 threads the first layout's route peaked at 47.8 GB, so swap is added up to DETAIL_ROUTE_MEMORY_GB.
+DETAIL_ROUTE_PASSES = 24
+DETAIL_ROUTE_MEMORY_GB = 64
+SWAP_FILE = /var/cache/rdoq/swapfile
+ECO_ROUTE_PASSES = 8
+ECO_SETUP_MARGIN = 5
+ECO_HOLD_MARGIN = 10
+export ECO_ROUTE_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export DETAIL_ROUTE_PASSES
 
 # FILL
