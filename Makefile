@@ -10,7 +10,7 @@ stage = $(OPENROAD) flow/$(1).tcl > $(OUT)/$(1).log 2>&1 || { tail -25 $(OUT)/$(
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 export BUMP_MAP = $(OUT)/bumps.csv
 
-.PHONY: all synth floorplan bumps pdn ir-floorplan place scan detail-place cts scan-hold global-route detail-route final
+.PHONY: all synth floorplan bumps pdn ir-floorplan place scan detail-place cts scan-hold global-route detail-route eco final
 .PHONY: congestion image image-routed
 .PHONY: signoff check-floorplan check-floorplan-fails early function ci clean
 
@@ -63,6 +63,7 @@ cts: $(OUT)/cts.odb
 scan-hold: $(OUT)/scan_hold.odb
 global-route: $(OUT)/global_route.odb
 detail-route: $(OUT)/detail_route.odb
+eco: $(OUT)/eco.odb
 final: $(OUT)/final.odb
 
 $(OUT)/cts.odb: $(OUT)/detail_place.odb flow/cts.tcl
@@ -76,10 +77,16 @@ $(OUT)/global_route.odb: $(OUT)/scan_hold.odb flow/global_route.tcl
 	$(call stage,global_route)
 	head -8 $(OUT)/global_route_timing.txt
 
-$(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/detail_route.tcl
+# The detailed router needs more memory than some machines have, so swap is added first where it falls short.
+$(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/detail_route.tcl scripts/swap.sh
+	scripts/swap.sh $(DETAIL_ROUTE_MEMORY_GB) $(SWAP_FILE)
 	$(call stage,detail_route)
 
-$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/detail_route.odb flow/final.tcl
+$(OUT)/eco.odb: $(OUT)/detail_route.odb flow/eco.tcl
+	$(call stage,eco)
+	cat $(OUT)/eco_timing.txt
+
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/eco.odb flow/final.tcl
 	$(call stage,final)
 	head -8 $(OUT)/final_timing.txt
 

@@ -1,5 +1,5 @@
 set input $::env(OUT)/detail_place.odb
-set corners {SS FF}
+set corners {SS TT FF}
 source flow/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -75,7 +75,26 @@ foreach gate [$block getInsts] {
   }
 }
 puts "$clones clock gate clones"
+
+# CLOCK GATE CELLS
+# Synthesis maps the gate wrapper to the smallest RVT gate. Every gate and clone takes the tree's threshold flavour
+# and a stronger drive, since each gate is a stage of every gated register's clock path.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    $gate swapMaster $gate_master
+  }
+}
 global_connect
+detailed_placement
+
+# SCAN ENABLE
+# The clones' SE pins joined the scan_en tree after the scan stage had buffered it. Both modes hold scan_en and
+# test_mode by case analysis, which hides their slew, so the cases are taken off for this repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay -clock clk 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # CLOCK TREE

@@ -1,4 +1,4 @@
-set input $::env(OUT)/detail_route.odb
+set input $::env(OUT)/eco.odb
 set tree_built 1
 source flow/load.tcl
 

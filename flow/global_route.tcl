@@ -5,7 +5,9 @@ source flow/load.tcl
 check_constraints
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -verbose -congestion_report_file $::env(OUT)/global_route_congestion.rpt
 
 # REPAIR ON ROUTED WIRES

@@ -1,12 +1,12 @@
 set input $::env(OUT)/cts.odb
 set mode shift
-set corners {SS FF}
+set corners {SS TT FF}
 set tree_built 1
 source flow/load.tcl
 
 # SHIFT HOLD REPAIR
 # Scan chains run straight from one flop to the next scan input, which is timed only in shift mode. This stage
-# repairs their hold at the slow and the fast corner, and the stages after it work in functional mode.
+# repairs their hold at every corner, and the stages after it work in functional mode.
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
