@@ -65,7 +65,7 @@
       "+test=descerr",
       "+test=edge",
       "+test=wrap",
-      "+test=reset_core",
+      "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=slices"

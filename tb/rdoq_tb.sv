@@ -1450,6 +1450,8 @@ module rdoq_tb;
     apb_paddr = 0;
     apb_pwdata = 0;
     wait (bench_started == STARTED);
+    if (start_core_alone)
+      wait (apb_resets > 0);
     do
       @(negedge pclk);
     while (!presetn);
@@ -1479,6 +1481,8 @@ module rdoq_tb;
         apb_first_access();
       end else if (!rst_n && planned_core_release - $realtime < 4.5 * pclk_period) begin
         apb_idle_cycle();
+      end else if (transfer_watch) begin
+        apb_watch_access();
       end else if (traffic_done) begin
         apb_final_checks();
         finish_run();
@@ -1710,6 +1714,132 @@ module rdoq_tb;
     wait_fresh_segment(iterations + 1);
   endtask
 
+  // RESETS FROM THE START STATE AND ACROSS THE SNAPSHOT TRANSFER
+  // The core reset run starts from a random state with the core reset alone
+  // at its minimum length. The APB domain runs unreset and unread until its
+  // own reset, also alone and at its minimum length, arrives in mid-traffic.
+  localparam int TRANSFER_PCLK = 3;
+  localparam int KIND_ORDER [3] = '{KIND_CORE, KIND_APB, KIND_BOTH};
+
+  bit start_core_alone;
+  bit transfer_watch;
+  longint transfer_origin;
+  int watch_checks;
+
+  function automatic void configure_reset_additions();
+    start_core_alone = test_name == "reset_core";
+    transfer_watch = 0;
+    transfer_origin = 0;
+    watch_checks = 0;
+  endfunction
+
+  task automatic power_up_core_alone();
+    pulse_resets(0.0, core_minimum(), 0.0, 0.0, 0);
+    wait_fresh_segment(1);
+    wait_beats(expect_total / 4);
+    random_phase();
+    $display("APB reset of minimum length alone at beat %0d, the APB domain having run from its start state", out_ptr);
+    pulse_resets(0.0, 0.0, 0.0, apb_minimum(), 0);
+  endtask
+
+  // With both domains running, the transfer takes exactly three pclk cycles:
+  // the acknowledge toggles on a pclk edge, the core answers within three
+  // clk cycles, and the request passes two pclk flops. A long reset of both
+  // domains, released 1 ns after a pclk edge, restarts it in a known phase,
+  // because the core's first request then toggles before the next pclk edge.
+  task automatic align_transfer(int segment);
+    @(posedge pclk);
+    #1.0;
+    pulse_resets(0.0, 10.0 * pclk_period, 0.0, 5.0 * pclk_period, segment);
+    transfer_origin = pclk_cycle;
+  endtask
+
+  // Each iteration aligns the transfer, waits for the segment's first table
+  // and then for the first acknowledge edge after it, and applies the reset
+  // under test in clk cycle OFFSET of that transfer. The offsets cover one
+  // whole transfer, three pclk cycles, for each of the core reset alone, the
+  // APB reset alone and both together, all at their minimum lengths.
+  task automatic run_transfer_resets();
+    int offsets;
+    int iteration;
+    int segment;
+    real transfer_start;
+    real first_offset;
+    real last_offset;
+
+    offsets = int'($ceil(real'(TRANSFER_PCLK) * pclk_period / clk_period)) + 1;
+    iteration = 0;
+    transfer_watch = 1;
+    foreach (KIND_ORDER[order]) begin
+      first_offset = 1.0e9;
+      last_offset = 0.0;
+      for (int offset = 0; offset < offsets; offset++) begin
+        segment = iteration % segment_count;
+        iteration++;
+        align_transfer(segment);
+        wait_fresh_segment(epoch);
+        while (first_table_time < 0.0 && !segment_done())
+          @(posedge clk);
+        do begin
+          @(posedge pclk);
+          #0.001;
+        end while ((pclk_cycle - transfer_origin) % TRANSFER_PCLK != 0);
+        transfer_start = $realtime - 0.001;
+        wait_clk(offset);
+        #(clk_period * (0.05 + 0.4 * real'(random_range(RNG_CTRL, 0, 1000)) / 1000.0));
+        if ($realtime - transfer_start < first_offset)
+          first_offset = $realtime - transfer_start;
+        if ($realtime - transfer_start > last_offset)
+          last_offset = $realtime - transfer_start;
+        case (KIND_ORDER[order])
+          KIND_CORE: pulse_resets(0.0, core_minimum(), 0.0, 0.0, (segment + 1) % segment_count);
+          KIND_APB: pulse_resets(0.0, 0.0, 0.0, apb_minimum(), segment);
+          default: pulse_resets(0.0, core_minimum(), 0.0, apb_minimum(), (segment + 1) % segment_count);
+        endcase
+        repeat (40)
+          @(posedge pclk);
+      end
+      $display("transfer sweep, kind %0d: %0d resets from %0.2f to %0.2f ns after an acknowledge edge",
+               KIND_ORDER[order], offsets, first_offset, last_offset);
+    end
+    align_transfer(segment_count - 1);
+    transfer_watch = 0;
+    $display("transfer sweep: %0d reads of UNITS and TABLES checked against the counts since the last core reset", watch_checks);
+    wait_fresh_segment(epoch);
+  endtask
+
+  // A core reset of the minimum length lasts long enough for the APB domain
+  // to see it and clear its copies, so from two pclk cycles after rst_n rises
+  // no read may return a count from before the reset. Counts are held to the
+  // units and tables seen since the segment restarted.
+  task automatic apb_watch_access();
+    logic [31:0] rdata;
+    logic error;
+    logic [11:0] address;
+    real setup_time;
+    real done_time;
+    int high;
+
+    address = random_range(RNG_APB, 0, 1) ? REG_UNITS : REG_TABLES;
+    setup_time = $realtime;
+    apb_read(address, rdata, error);
+    done_time = $realtime - pclk_period / 2.0;
+    if (error || rst_n !== 1'b1 || last_core_rise < core_fall_time || setup_time < last_core_rise + 2.0 * pclk_period)
+      return;
+    watch_checks++;
+    if (address == REG_UNITS) begin
+      high = count_before(out_units, done_time, 1);
+      if (int'(rdata) > high)
+        report_error($sformatf("UNITS %0d after the core reset at %0.1f ns, but only %0d units left since it",
+                               rdata, core_fall_time, high));
+    end else begin
+      high = count_before(epoch_tables, done_time, 0);
+      if (int'(rdata[15:0]) > high)
+        report_error($sformatf("TABLES %0d after the core reset at %0.1f ns, but only %0d tables were sent since it",
+                               rdata[15:0], core_fall_time, high));
+    end
+  endtask
+
   // MAIN SEQUENCE
   initial begin : main
     bench_started = 0;
@@ -1753,6 +1883,7 @@ module rdoq_tb;
         void'(random_next(stream));
     end
     configure_run();
+    configure_reset_additions();
 
     clk_cycle = 0;
     pclk_cycle = 0;
@@ -1839,13 +1970,18 @@ module rdoq_tb;
     #0.2;
     if (reset_mode == RESET_MIN)
       pulse_resets(0.0, core_minimum(), 0.1, apb_minimum(), 0);
+    else if (start_core_alone)
+      power_up_core_alone();
     else
       pulse_resets(0.0, 100.0, 0.1, 60.0, 0);
 
     case (reset_mode)
       RESET_CORE: run_core_resets();
       RESET_APB: run_apb_resets();
-      RESET_MIN: run_minimum_resets();
+      RESET_MIN: begin
+        run_minimum_resets();
+        run_transfer_resets();
+      end
       default: wait_fresh_segment(1);
     endcase
     wait_segment_done();
