@@ -1473,6 +1473,8 @@ module rdoq_tb;
         end else begin
           apb_idle_cycle();
         end
+      end else if (transfer_watch) begin
+        apb_watch_access();
       end else if (apb_release_pending) begin
         apb_release_pending = 0;
         apb_first_access();
@@ -1481,8 +1483,6 @@ module rdoq_tb;
         apb_first_access();
       end else if (!rst_n && planned_core_release - $realtime < 4.5 * pclk_period) begin
         apb_idle_cycle();
-      end else if (transfer_watch) begin
-        apb_watch_access();
       end else if (traffic_done) begin
         apb_final_checks();
         finish_run();
@@ -1808,10 +1808,11 @@ module rdoq_tb;
     wait_fresh_segment(epoch);
   endtask
 
-  // A core reset of the minimum length lasts long enough for the APB domain
-  // to see it and clear its copies, so from two pclk cycles after rst_n rises
-  // no read may return a count from before the reset. Counts are held to the
-  // units and tables seen since the segment restarted.
+  // The APB domain sees a core reset and clears its copies within four pclk
+  // cycles of rst_n falling, so no read set up later may return a count from
+  // before the reset. Counts are held to the units and tables seen since the
+  // segment restarted. These reads run back to back through the sweep, in
+  // and right after every reset.
   task automatic apb_watch_access();
     logic [31:0] rdata;
     logic error;
@@ -1824,7 +1825,7 @@ module rdoq_tb;
     setup_time = $realtime;
     apb_read(address, rdata, error);
     done_time = $realtime - pclk_period / 2.0;
-    if (error || rst_n !== 1'b1 || last_core_rise < core_fall_time || setup_time < last_core_rise + 2.0 * pclk_period)
+    if (error || setup_time < core_fall_time + 4.0 * pclk_period)
       return;
     watch_checks++;
     if (address == REG_UNITS) begin
