@@ -10,7 +10,7 @@ stage = $(OPENROAD) flow/$(1).tcl > $(OUT)/$(1).log 2>&1 || { tail -25 $(OUT)/$(
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 export BUMP_MAP = $(OUT)/bumps.csv
 
-.PHONY: all synth floorplan bumps pdn ir-floorplan place scan detail-place cts scan-hold global-route detail-route final
+.PHONY: all synth floorplan bumps bump-picture pdn ir-floorplan place scan detail-place cts scan-hold global-route detail-route final
 .PHONY: congestion image image-routed
 .PHONY: signoff check-floorplan check-floorplan-fails early function ci clean
 
@@ -35,6 +35,10 @@ $(OUT)/floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl flow/pins.tcl flow/load.
 
 $(BUMP_MAP): $(OUT)/floorplan.odb scripts/bump_map.py
 	python3 scripts/bump_map.py --pitch $(BUMP_PITCH) --first $(BUMP_FIRST) $(OUT)/outline.txt $@
+
+# The picture in the integration notes is drawn from the bump map alone.
+bump-picture: $(BUMP_MAP) scripts/bump_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/bump_picture.py --pad $(BUMP_PAD) $(OUT)/outline.txt $(BUMP_MAP) $(BUMP_IMAGE)
 
 $(OUT)/pdn.odb: $(OUT)/floorplan.odb $(BUMP_MAP) flow/pdn.tcl
 	$(call stage,pdn)

@@ -159,4 +159,5 @@ export FILL_CELLS PHYSICAL_CELLS
 IMAGE = doc/figures/placed.png
 ROUTED_IMAGE = doc/figures/routed.png
 CLOCK_IMAGE = doc/figures/clock_tree.png
+BUMP_IMAGE = doc/figures/bump_map.png
 export IMAGE
