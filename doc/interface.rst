@@ -239,14 +239,31 @@ high on beat 63 and low on the others. Its layout is given in the plan
   discarded, the bank it was written into stays free, the current and loaded
   tables are unchanged, and the ``TABLE`` error flag is set.
 
-A unit is bound to a table in the cycle in which the block takes its
-descriptor out of the input skid buffer, after that cycle's other events are
-settled. A table whose last beat is accepted in the same cycle is not yet
-loaded for that descriptor, so a ``slice_start`` unit then waits one more
-cycle, and a unit without ``slice_start`` keeps the current table. A second
-table that arrives while one is loaded and unused waits at ``bins_ready``
-until a ``slice_start`` unit takes the loaded one and the other bank drains.
-Slices that send no units must send no table.
+Every lane keeps both banks in its own table memory, and the loader writes
+each word to every lane. A lane's forward pass reads the current bank, and its
+reads come first: a word from the loader waits in the lane's table buffer for
+a cycle without a read, and the loader holds each word until every lane has
+taken it. While the lanes are busy a table therefore loads more slowly, and
+``bins_ready`` falls when the loader's own buffer is full. The writes go only
+to the free bank, so they never change what a unit in flight reads.
+
+A table becomes loaded on the edge at which the last lane takes its last
+word. That is at the earliest the second ``clk`` edge after the edge that
+accepts the table's last beat, and later while a lane's buffer still holds an
+earlier word. A unit is bound to a table on the edge that takes its
+descriptor out of the input skid buffer, and it sees the loaded table as it
+was before that edge. A ``slice_start`` unit can therefore be taken on the
+third edge after the table's last beat at the earliest. A unit without ``slice_start`` keeps the
+current table even while a new one loads. The first beat of a table, good or
+bad, is accepted only while a bank is free, no table is loaded and unused and
+no other table is part way in, so a second table that arrives while one is
+loaded and unused waits at ``bins_ready`` until a ``slice_start`` unit takes
+the loaded one and the other bank drains. Slices that send no units must send
+no table.
+
+Because each unit binds to a table by these rules alone, the levels and costs
+do not depend on when tables arrive, only on the order of units on
+``coef_*`` and of tables on ``bins_*``.
 
 After a core reset no table is current or loaded, so the system must send the
 current slice's table again and mark the next unit ``slice_start``.
@@ -257,8 +274,12 @@ Registers
 The APB3 slave answers every access with one wait-free access phase:
 ``apb_pready`` is high in the first access cycle, except in the access cycle
 that follows a completed one without an idle cycle, where it is high one
-cycle later. Writes take effect at the end of the access phase. ``apb_pslverr``
-is set, reads return zero and writes have no effect for an address that is not
+cycle later. The response (``apb_pslverr`` and the read data) is decided on
+the ``pclk`` edge that answers the access, which is the edge at the end of its
+setup phase, or the end of its first access cycle after a completed access.
+Writes take effect at the end of the access phase, with the ``apb_pwdata``
+held then. ``apb_pslverr`` is set, reads return zero and writes have no
+effect for an address that is not
 in the table below, for ``apb_paddr[1:0]`` other than zero, for a write to a
 read-only register, and for any access other than a read of ``ID`` or
 ``STATUS`` while the APB side sees the core in reset (``STATUS.CORE_RESET``).
@@ -290,11 +311,13 @@ read-only register, and for any access other than a read of ``ID`` or
    * - 0x010
      - ``UNITS``
      - RO
-     - units completed on ``lvl_*`` (beats with ``lvl_last``), modulo 2^32
+     - units completed on ``lvl_*`` (beats with ``lvl_last``) since the last
+       core reset, modulo 2^32
    * - 0x014
      - ``TABLES``
      - RO
-     - tables loaded without error, modulo 2^16, in bits 15:0
+     - tables loaded without error since the last core reset, modulo 2^16,
+       in bits 15:0
 
 ``STATUS`` bits 1 to 3, ``UNITS`` and ``TABLES`` are snapshots that the core
 sends to the APB side by a request and acknowledge handshake. A snapshot is
@@ -331,18 +354,30 @@ resets directly.
 
 A core reset drops the units in flight, including one that is part way out on
 ``lvl_*``: that unit ends without ``lvl_last``, and the entropy coder must drop
-it. While the core is in reset ``coef_ready``, ``bins_ready`` and ``lvl_valid``
-are low, starting at most 3 ``clk`` cycles after ``rst_n`` falls, and the
-block takes no transfer on ``coef_*`` or ``bins_*``. A descriptor may be
-accepted in the first cycle in which ``coef_ready`` is high again. When the APB
-side sees the core reset, ``UNITS`` and ``TABLES`` read zero until the next
-snapshot, and accesses other than reads of ``ID`` and ``STATUS`` complete
-with ``apb_pslverr``.
+it. It also drops a table that is part way in, so ``TABLES`` does not count
+it. ``coef_ready``, ``bins_ready`` and ``lvl_valid`` are low from the third
+rising ``clk`` edge after ``rst_n`` falls. A transfer on ``coef_*`` or
+``bins_*`` on the first or second edge is dropped with the rest, and no
+transfer is taken after that until the readies rise again, on the fifth edge
+after ``rst_n`` rises. A descriptor may be accepted in the first cycle in which
+``coef_ready`` is high again.
+
+The APB side sees the core reset (``STATUS.CORE_RESET``) from the second
+``pclk`` edge after the core's internal reset rises, which is the second
+``clk`` edge after ``rst_n`` falls, to the second ``pclk`` edge after the
+internal reset falls, the fourth ``clk`` edge after ``rst_n`` rises. In that
+time ``UNITS``, ``TABLES`` and ``STATUS`` bits 1 to 3 are held at zero, and
+every access other than a read of ``ID`` or ``STATUS`` that is answered then
+gets ``apb_pslverr``. Afterwards they read zero until the first snapshot taken
+after the reset, and never show a count from before it. ``ERROR`` keeps the
+flags that it holds, but events that the APB side has not yet taken are
+lost.
 
 An APB reset alone leaves the core running. Events that the core raises
 meanwhile are kept in the core and reach ``ERROR`` after the APB reset ends.
-During an APB reset ``apb_pready`` is low, and an access phase that is under
-way when ``presetn`` rises completes normally one cycle later.
+``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls
+until four edges after it rises. An access that is under way then is answered
+on the fifth edge after ``presetn`` rises and completes normally.
 
 Both resets may be asserted together or in any order. The minimum lengths
 cover the synchronizer and alignment stages, the clock-gate latch and one more
@@ -373,6 +408,24 @@ Where requests meet
      - the unit is cut off without ``lvl_last``
    * - core reset while a snapshot is in flight
      - the snapshot completes or is dropped whole; no register takes part of one
+   * - APB access answered while the APB side sees the core reset
+     - ``apb_pslverr`` and no effect, except reads of ``ID`` and ``STATUS``;
+       an access answered before that completes normally, and a write of
+       ``ERROR`` answered before it takes effect at its completion
+   * - APB reset while a snapshot is in flight
+     - the snapshot is taken after the APB reset, and its events reach
+       ``ERROR``
+   * - table words while the forward passes read the other bank
+     - reads first, the words wait; the levels and costs do not change
+   * - ``slice_start`` unit while its table is still loading
+     - it waits, with every later unit, until the last lane has taken word 63;
+       if the table is bad, it waits for the next good one
+   * - unit without ``slice_start`` while a table loads
+     - it takes the current table
+   * - descriptor in error while a table loads
+     - it is dropped at once and takes no table
+   * - core reset while a table loads
+     - the table is dropped and not counted; it must be sent again
    * - both lanes' heads ready for ``lvl_*``
      - only the unit with the next sequence number leaves; the order of
        completion inside the block is free

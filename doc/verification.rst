@@ -11,10 +11,60 @@ stalls, ``descerr`` sends every kind of descriptor error, ``edge`` holds
 full-scale coefficients and near ties of the trellis, ``wrap`` wraps every
 ring twice, ``apb`` exercises every register and error response, and
 ``reset_core``, ``reset_apb`` and ``reset_min`` apply both resets in traffic,
-at their minimum lengths and across a snapshot transfer. Every run checks each
+at their minimum lengths and across a snapshot transfer (section "Reset
+runs"). Every run checks each
 level beat, tag, ``lvl_last`` and cost, the hold of ``lvl_*`` under
 back-pressure, and the error flags and counters over APB. All twelve take
 about 2 s of simulation in Verilator.
+
+Reset runs
+----------
+
+Each reset is tested alone in mid-traffic, with a transfer offered in the
+first cycle after it ends: ``coef_valid`` and ``bins_valid`` are held high
+through the core reset, and the APB master sets up an access at the first
+falling ``pclk`` edge after either reset rises. The table shows where each
+case is run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+   * - core reset alone in mid-traffic, cutting a unit on ``lvl_*``
+     - ``reset_core``
+   * - APB reset alone in mid-traffic, with an access phase across its
+       release, and again at its minimum length
+     - ``reset_apb``
+   * - both resets together at their minimum lengths from a random start
+     - ``reset_min`` (``+verilator+rand+reset+2``)
+   * - core reset alone at its minimum length from a random start, the APB
+       domain left unreset and unread until its own reset, alone and at its
+       minimum length, in mid-traffic
+     - ``reset_core`` (``+verilator+rand+reset+2``)
+   * - core, APB and both resets at their minimum lengths, at swept offsets
+       after the first table of each segment
+     - ``reset_min``, 96 resets
+   * - core, APB and both resets at their minimum lengths in each ``clk``
+       cycle of one snapshot transfer
+     - ``reset_min``, 84 resets
+
+Once both domains run, the snapshot transfer takes exactly three ``pclk``
+cycles. The last sweep restarts it in a known phase before each reset, by
+releasing ``rst_n`` 1 ns after a rising ``pclk`` edge, and then places the
+reset under test in clock cycle 0 to 27 after an acknowledge edge, which
+covers the whole transfer. Reads of ``UNITS`` and ``TABLES`` run back to back
+through this sweep, and every one set up four ``pclk`` cycles or more after
+``rst_n`` falls must not exceed the units and tables sent since. On a copy of
+the RTL whose APB copies survive a core reset, this check failed the
+``reset_min`` run (``TABLES`` read 1 with no table sent since the reset),
+which no run caught before.
+
+Sign-off allows twelve runs, and the bench already had twelve, so these cases
+were added to the existing reset runs instead of as runs of their own. Not
+covered: a start from a random state with the APB reset alone, and the
+transfer's three-cycle rhythm itself, which the sweep takes from the RTL and
+does not observe at the ports.
 
 Mutant survivors
 ----------------

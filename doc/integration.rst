@@ -1,0 +1,319 @@
+Cefalonia-RDOQ integration notes
+================================
+
+``rdoq`` is one flat ASAP7 block with two lanes and eight SRAM macros. It
+takes transform units on ``coef_*`` from the quantizer and one bin-cost table
+per slice on ``bins_*`` from the context model, and sends levels and each
+unit's rate-distortion cost on ``lvl_*`` to the entropy coder. Registers are on
+an APB3 port in their own clock domain. What the block does at its ports and
+registers is specified in the interface note (Cefalonia-RDOQ interface), and
+these notes give what the chip needs to place, clock, supply and test it.
+
+The block is not signed off. Figures below come from the routed layout of the
+flow at commit 5b8ad9b on the RTL of 4359f05, as recorded in the README and
+in the record "Whole sign-off run", unless a row names another run. The
+floorplan, grid and clock tree are being reworked, so positions and clock
+figures will change with the next routed layout.
+
+Outline and pins
+----------------
+
+The outline is 298.512 x 186.570 um (55,693 um2), from the 54% starting
+utilization at RTL freeze (``make floorplan``, ``outline.txt``). The long side
+runs west to east. The six 84 um tall macros form a band along the north edge.
+
+Pins are placed by ``flow/pins.tcl``, which gives each group an edge and a
+span and leaves the order inside the span to the pin placer. Positions below
+are read from ``final.def`` of the routed layout. Signal pins are on M4 on the
+west and east edges and on M5 on the south edge, and the clock is on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - position (um)
+   * - west
+     - M4
+     - ``coef_valid``, ``coef_ready``, ``coef_data[127:0]``
+     - y 48.0 to 89.7
+   * - east
+     - M4
+     - ``lvl_valid``, ``lvl_ready``, ``lvl_last``, ``lvl_tag[7:0]``,
+       ``lvl_cost[31:0]``, ``lvl_data[127:0]``
+     - y 25.4 to 101.4
+   * - south
+     - M5
+     - ``scan_in[11:0]``
+     - x 5.1 to 6.1
+   * - south
+     - M5
+     - ``test_mode``, ``scan_en``
+     - x 59.6 to 59.7
+   * - south
+     - M5
+     - ``rst_n``, ``bins_valid``, ``bins_ready``, ``bins_last``,
+       ``bins_data[63:0]``
+     - x 123.2 to 149.2
+   * - south
+     - M5
+     - ``pclk``, ``presetn``, ``apb_*``
+     - x 149.3 to 189.0
+   * - south
+     - M5
+     - ``scan_out[11:0]``
+     - x 238.8 to 239.9
+   * - north
+     - M7
+     - ``clk``
+     - x 149.3, at the centre
+   * - top
+     - M9
+     - ``VDD``, ``VSS``
+     - one pin under each bump (section "Power")
+
+Signals use M1 to M7. M8 and M9 carry power only, so the chip must route no
+signal over the block on those layers.
+
+Clock
+-----
+
+``clk`` enters at the north centre on M7 and drives one tree, with every
+register and macro clock pin of the core domain. ``pclk`` has its own small
+tree for the APB registers. The two clocks are asynchronous. Control signals
+cross between them through two-flop synchronizers, and the snapshot of the
+counters is held still while the APB side takes it (plan, section "Clocks,
+resets and test").
+
+The figures are from ``make check-clock`` on ``final.odb`` with ``final.spef``.
+The specification's limits are 350 ps insertion delay and 80 ps skew, binding
+at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay (latest)
+     - mean arrival
+     - skew, all sinks
+     - skew, registers alone
+   * - SS
+     - 380.6 ps (miss)
+     - 352.0 ps
+     - 86.0 ps (miss)
+     - 64.5 ps
+   * - TT
+     - 298.1 ps
+     -
+     - 66.8 ps
+     -
+   * - FF
+     - 255.4 ps
+     -
+     - 59.2 ps
+     -
+
+The macro clock pins are taken off the tree and fed early, 26 to 46 ps ahead
+of the registers (``cts_macro_clocks.txt``), which is where the skew over all
+sinks comes from.
+
+Port timing budgets
+-------------------
+
+Every port delay is referenced to ``clk`` or ``pclk`` as it arrives at a port
+register near the mean arrival (``at_mean_arrival``), so the block's insertion
+delay is already inside the budget. Inputs are driven by ``BUFx4_ASAP7_75t_R``
+and every output carries 5 fF. Minimum delays are zero throughout.
+
+.. list-table:: Functional mode (``test_mode`` and ``scan_en`` low)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+   * - ``coef_valid``, ``coef_data`` in, ``coef_ready`` out
+     - ``clk``, 1.122 ns
+     - 450 ps
+   * - ``bins_valid``, ``bins_data``, ``bins_last`` in, ``bins_ready`` out
+     - ``clk``
+     - 500 ps
+   * - ``lvl_*`` out, ``lvl_ready`` in
+     - ``clk``
+     - 560 ps
+   * - ``apb_*`` in and out
+     - ``pclk``, 10 ns
+     - 4.0 ns
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``clk``
+     - 449 ps
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``pclk``
+     - 4.0 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 1.122 ns to the synchronizers, no hold check, because both
+       resets are asserted asynchronously
+
+.. list-table:: Scan shift (``test_mode`` and ``scan_en`` high)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+   * - every input and output of the core domain, ``scan_*[10:0]`` included
+     - ``clk``, 10 ns
+     - 4.0 ns
+   * - ``presetn``, ``apb_*``, ``scan_in[11]``, ``scan_out[11]``
+     - ``pclk``, 10 ns
+     - 4.0 ns
+
+Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes, with 5%
+OCV (10% on the macros). Paths between ``clk`` and ``pclk`` are held to
+1.122 ns without hold checks, because each ends in a synchronizer.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a synchronizer. The rules are in the interface note, section
+"Resets". In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - alone, it
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 3 ``pclk`` cycles
+     - drops every unit in flight (a unit part way out on ``lvl_*`` ends
+       without ``lvl_last``), both table banks and pending error events.
+       ``coef_ready``, ``bins_ready`` and ``lvl_valid`` are low from the
+       third ``clk`` edge after ``rst_n`` falls, and the readies rise on the
+       fifth edge after it rises. APB accesses other than reads of ``ID`` and
+       ``STATUS`` get ``apb_pslverr`` while the APB side sees the reset.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - clears ``ERROR`` and the APB side's copies of the counters and leaves
+       the core running. Error events raised meanwhile reach ``ERROR`` after
+       the reset.
+
+After a core reset the system must send the current slice's table again and
+mark the next unit ``slice_start``.
+
+Test
+----
+
+``test_mode`` is held high in every test mode and low in function. It takes
+``rst_n`` and ``presetn`` straight to the internal resets, past the
+synchronizers. ``scan_en`` selects shift and opens every clock gate. Twelve
+chains are stitched after placement. Every scan flop is ``SDFH``, which shifts
+on the rising edge and has only ``QN``, so each stage inverts the shifted data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 10
+     - ``clk``
+     - 2,215
+     - inverted
+   * - 11
+     - ``pclk``
+     - 96
+     - as shifted in
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Lengths and
+polarities are from ``make scan-sim`` on ``final.v``, which shifted a pattern
+through all twelve chains and passed. The four flops of the two reset
+synchronizers that take the asynchronous reset are the only flops outside the
+chains. Shift runs at 100 MHz on both clocks.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, fed from C4 bumps at
+50 um pitch over the outline, the first 25 um in from the lower-left corner,
+with VDD and VSS in a checkerboard (VDD where row plus column is even).
+``scripts/bump_map.py`` writes the bump map (``bumps.csv``) from the outline,
+and the grid stage reads the bump positions and nets from that file alone.
+On this outline that gives six columns and four rows, 12 VDD and 12 VSS bumps.
+Each bump becomes a pin on the M9 strap of its own net under a 16 um pad. The
+sign-off drop analysis takes its supply points from these pins
+(``scripts/power_sources.tcl``).
+
+.. figure:: figures/bump_map.png
+
+   Bump map over the outline, drawn by ``make bump-picture``
+   (``scripts/bump_picture.py``) from ``outline.txt`` and ``bumps.csv`` of
+   the floorplan at RTL freeze.
+
+The specification allows 3% static drop per rail at 1.25 times the peak
+workload's power, which is 2.4% at the workload's power. The block itself
+uses all of it, so a chip-level grid that adds its own drop must share the
+limit out between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - VDD
+     - VSS
+     - run
+   * - routed layout, peak workload (86.3 mW)
+     - 0.90% (6.30 mV)
+     - 1.02% (7.17 mV)
+     - sign-off ``ir``, record "Whole sign-off run"
+   * - floorplan estimate (93.7 mW)
+     - 1.10% (7.68 mV)
+     - 1.19% (8.36 mV)
+     - ``make ir-floorplan``
+
+Percentages are of 0.70 V. The macros are counted at the specification's
+figures (4.0, 2.5 and 1.2 mW), so the macro share is an estimate.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final database into
+``build/rdoq/views/``:
+
+- ``rdoq.gds``, the layout, with the SRAM macros left as their abstracts
+  (the kit's fakeram macros have no GDS).
+- ``rdoq.lef``, the abstract with pins and obstructions.
+- ``rdoq_SS.lib``, ``rdoq_TT.lib`` and ``rdoq_FF.lib``, Liberty timing
+  models of the functional mode, each written in a session with one corner.
+- ``rdoq.v``, the netlist without physical cells, and ``rdoq_physical.v``,
+  the netlist with them.
+- ``rdoq_SS.spef``, ``rdoq_TT.spef`` and ``rdoq_FF.spef``, parasitics per
+  corner.
+- ``rdoq_func.sdc`` and ``rdoq_shift.sdc``, the constraints of each mode.
+
+The views need the whole flow first (``make final``), which takes hours. No
+view was built or checked for these notes.
+
+Open items
+----------
+
+- Detailed routing stops after two passes, and about 30,000 router
+  violations remain. They give the DRC markers (M4 and M5 spacing) and the
+  363 LVS shorts.
+- Setup misses by 48.3 ps at SS (76 endpoints), and hold by 17.8, 28.3 and
+  31.8 ps at SS, TT and FF, mostly on scan inputs. The hold ECO stage is
+  written and was not run.
+- 598 pins are over the 320 ps slew limit at SS, worst 475 ps, on the
+  ``scan_en`` inputs of gate clones added after the ``scan_en`` tree was
+  built. Four clock pins are at up to 85 ps against 60 ps at TT.
+- Insertion delay (380.6 ps) and skew over all sinks (86.0 ps) miss at SS.
+- The mutant check catches 25 of 30 general mutants against a bar of 26.
+- Mixed streams run at 0.55 coefficients per lane per cycle against the 0.99
+  goal (review item DR-12).
+- The design has two lanes and eight macros, not three and twelve.
+- The snapshot reset sweep of the testbench places its resets from the
+  three-cycle rhythm that the RTL gives the transfer; the rhythm itself is not
+  observed at the ports. The testbench starts from a random state with the
+  core reset alone, but not with the APB reset alone.

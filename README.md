@@ -67,9 +67,9 @@ check and the run's verdict.
 | `tests/` | the model's tests and the generated bench cases (`tests/cases/`) |
 | `constraints/` | SDC by mode (`func`, `shift`) and, inside, by clock and interface |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/config.mk` |
-| `scripts/` | bump map writer, cell counter, floorplan and scan target check |
+| `scripts/` | bump map writer and picture, cell counter, floorplan and scan target check |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | interface note, design plan, flow notes, model notes, verification notes, design review |
+| `doc/` | interface note, design plan, integration notes, flow notes, model notes, verification notes, design review |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Tools
