@@ -253,9 +253,10 @@ sign-off drop analysis takes its supply points from these pins
    the floorplan at RTL freeze.
 
 The specification allows 3% static drop per rail at 1.25 times the peak
-workload's power, which is 2.4% at the workload's power. The block itself
-uses all of it, so a chip-level grid that adds its own drop must share the
-limit out between the levels.
+workload's power, which is 2.4% at the workload's power. The block is held to
+the whole of it, with ideal supplies at the bumps. The chip's drop up to the
+bumps adds to the block's, so the limit must be shared out between the levels
+at integration.
 
 .. list-table::
    :header-rows: 1
