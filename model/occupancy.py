@@ -8,6 +8,7 @@ import rdoq_model as m
 
 RING_WORDS = 256
 SURVIVOR_WORDS = 256
+QUEUE_DEPTH = 4          # units of a slot from assignment to the end of traceback
 DEPTHS = (8, 16, 24, 32, 48)
 
 # Pipeline latencies in cycles. They are guesses for the architecture, not
@@ -33,6 +34,9 @@ class Unit:
 
 
 class Slot:
+    def reserved(self):
+        return sum(2 * unit.groups for unit in self.forward_queue)
+
     def __init__(self):
         self.forward_queue = []
         self.forward_unit = None
@@ -42,16 +46,19 @@ class Slot:
         self.traceback_left = 0
         self.survivor_used = 0
         self.queued_work = 0
+        self.units = 0
 
 
 class Lane:
     def __init__(self):
         self.ring_used = 0
         self.side_used = 0
+        self.waiting = []
+        self.work = 0
         self.slots = [Slot(), Slot()]
 
     def queued_work(self):
-        return sum(slot.queued_work for slot in self.slots)
+        return self.work
 
 
 def simulate(stream, lanes=3, depth=24, limit=2_000_000):
@@ -88,13 +95,10 @@ def simulate(stream, lanes=3, depth=24, limit=2_000_000):
                     lane = lane_state[index]
                     lane.ring_used += unit.groups
                     lane.side_used += 1
+                    lane.work += unit.positions
                     side_peak = max(side_peak, lane.side_used)
-                    slot_index = min((0, 1), key=lambda s: (lane.slots[s].queued_work, s))
-                    slot = lane.slots[slot_index]
-                    slot.forward_queue.append(unit)
-                    slot.queued_work += unit.positions
+                    lane.waiting.append(unit)
                     unit.lane = index
-                    unit.slot = slot_index
                     sending = unit
                     send_left = 1 + unit.beats
                     next_input += 1
@@ -105,6 +109,24 @@ def simulate(stream, lanes=3, depth=24, limit=2_000_000):
             if send_left == 0:
                 sending.loaded_at = cycle
                 sending = None
+
+        # SLOT ASSIGNMENT
+        # Loaded units leave the lane's queue in arrival order, each to the
+        # first slot that has taken every group of its previous unit.
+        for lane in lane_state:
+            if lane.waiting:
+                unit = lane.waiting[0]
+                ready = unit.loaded_at is not None and cycle >= unit.loaded_at + LOAD_TO_FORWARD
+                for slot_index, slot in enumerate(lane.slots):
+                    offered = not slot.forward_queue and (slot.forward_unit is None or slot.forward_left <= 32)
+                    if (ready and offered and slot.units < QUEUE_DEPTH
+                            and slot.survivor_used + slot.reserved() + 2 * unit.groups <= SURVIVOR_WORDS):
+                        lane.waiting.pop(0)
+                        slot.forward_queue.append(unit)
+                        slot.queued_work += unit.positions
+                        slot.units += 1
+                        unit.slot = slot_index
+                        break
 
         # FORWARD PASS AND TRACEBACK PER SLOT
         for lane in lane_state:
@@ -121,6 +143,7 @@ def simulate(stream, lanes=3, depth=24, limit=2_000_000):
                     slot.forward_left -= 1
                     if slot.forward_left % 2 == 0:
                         slot.queued_work -= 1
+                        lane.work -= 1
                     if slot.forward_left == 0:
                         slot.forward_unit.forward_done_at = cycle
                         slot.traceback_queue.append(slot.forward_unit)
@@ -137,6 +160,7 @@ def simulate(stream, lanes=3, depth=24, limit=2_000_000):
                     if slot.traceback_left == 0:
                         slot.traceback_unit.traceback_done_at = cycle
                         slot.survivor_used -= 2 * slot.traceback_unit.groups
+                        slot.units -= 1
                         slot.traceback_unit = None
 
         # OUTPUT IN SEQUENCE ORDER
