@@ -45,6 +45,7 @@ the design as it stands.
      - bench runs ``workload`` (``lane_throughput``), ``mixed``,
        ``backpressure``
      - ``workload`` 1.0031, ``backpressure`` passes, ``mixed`` 0.5458
+       (DR-12)
    * - DR-4
      - high
      - Full HEVC context rules give up to eleven edges into a state, which a
@@ -114,11 +115,15 @@ the design as it stands.
      - One 32x32 unit followed by 192 4x4 units fills the side FIFOs while the
        large unit drains, and the input stalls at well under one coefficient
        per lane per cycle.
-     - None yet. Full rate needs about 100 side entries a lane (occupancy
-       model), over 7,000 flops a lane in flip-flops; the rate is measured
-       and reported.
-     - bench run ``mixed`` (``mixed_throughput``); occupancy model
-     - open: ``mixed`` 0.5458 with two lanes and 24 entries
+     - None within the eight macros. Full rate needs side entries for every
+       unit in flight (up to about 250 a lane), slots that take about 32
+       units past one in traceback, and large units staged ahead of older
+       small ones. The entries need RAM words that the macros do not have.
+       The miss is listed in ``signoff/pending``.
+     - bench run ``mixed`` (``mixed_throughput``); occupancy model; run
+       record "Mixed-stream throughput"
+     - open: ``mixed`` 0.5458 as built; best trial 0.9197 with flip-flop
+       entries far over the area budget
    * - DR-13
      - high
      - The table a unit used depended on stalls between the coefficient and

@@ -215,7 +215,10 @@ the input: beat ``k`` of a unit carries the levels of scan positions ``8k`` to
 and ``lvl_cost`` are valid on the last beat. ``lvl_cost`` is zero on other
 beats. The block sustains one coefficient per lane per cycle on a stream of
 32x32 units (with three lanes, three coefficients a cycle, or about 40% of
-either bus).
+either bus). On a stream that mixes sizes the rate is lower, because the
+units behind a 32x32 unit wait in the lanes until it leaves and each lane
+holds at most 24 units in flight. The testbench's mixed run measures 0.5458
+coefficients per lane per cycle with two lanes.
 
 Bin-cost tables
 ---------------

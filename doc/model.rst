@@ -93,7 +93,9 @@ describes them. It is an estimate of the architecture, not of the RTL. Each
 lane has two slots, a ring of 256 words and a side FIFO of depth ``D``. The
 input bus carries one beat a cycle, and a unit is admitted to the lane with
 ring space and a free side entry that has the least queued forward work.
-Inside the lane it goes to the slot with less queued work. Each slot's
+Inside the lane, loaded units go in arrival order to the first slot that has
+taken every group of its previous unit, and a slot holds at most four units
+from assignment to the end of its traceback, as in the RTL. Each slot's
 forward pass takes one coefficient every two cycles, its traceback one
 coefficient a cycle, and the shared output drains one beat a cycle in
 sequence order with ``lvl_ready`` high. Pipeline latencies of 4, 12 and 4
@@ -124,22 +126,22 @@ figure is ``lane_throughput`` as the plan defines it (section
      - 1.000
    * - mixed run
      - 0.298
-     - 0.421
-     - 0.438
-     - 0.450
+     - 0.419
+     - 0.437
+     - 0.449
      - 0.473
    * - one 32x32 then 192 4x4, four times
      - 0.376
      - 0.397
-     - 0.413
+     - 0.412
      - 0.427
      - 0.453
    * - one 32x32 then 64 4x4, eight times
      - 0.205
      - 0.213
-     - 0.425
-     - 0.468
-     - 0.634
+     - 0.426
+     - 0.461
+     - 0.604
 
 .. list-table:: ``lane_throughput`` with two lanes
    :header-rows: 1
@@ -157,15 +159,15 @@ figure is ``lane_throughput`` as the plan defines it (section
      - 1.000
      - 1.000
    * - mixed run
-     - 0.413
-     - 0.548
-     - 0.522
+     - 0.412
+     - 0.541
      - 0.583
-     - 0.637
+     - 0.530
+     - 0.622
    * - one 32x32 then 192 4x4, four times
      - 0.492
      - 0.515
-     - 0.534
+     - 0.533
      - 0.552
      - 0.594
    * - one 32x32 then 64 4x4, eight times
@@ -173,7 +175,7 @@ figure is ``lane_throughput`` as the plan defines it (section
      - 0.310
      - 0.318
      - 0.325
-     - 0.651
+     - 0.636
 
 The peak workload runs at full rate at every depth, because the ring holds at
 most four 32x32 units a lane and the side FIFO never holds more than four
@@ -185,12 +187,19 @@ cycles pass from its admission to its last beat. Every unit behind it must
 wait in a side FIFO until it has left. Once the side FIFOs are full the input
 stops, so the small units that could use the free slots meanwhile are not
 admitted. With three lanes the stream of one 32x32 and 192 4x4 units reaches
-0.49 at ``D = 64``, 0.90 at 96 and 0.99 at 128. Such depths cost about 80
-flip-flops an entry (descriptor, bank, sequence number, slot, cost), or more
-than 7,000 flip-flops a lane at 96, which is out of proportion to the
-lane's budget.
+0.49 at ``D = 64``, 0.84 at 96 and 0.99 at 128, but the mixed run stays at
+0.70 from 96 on. Such depths cost 74 flip-flops an entry (descriptor, bank,
+sequence number, cost, done), or more than 7,000 flip-flops a lane at 96,
+which is out of proportion to the lane's budget.
+
+Figures above 1 come from the measuring window, which starts after unit
+``2 * LANES`` has left while the lanes already hold later units. With two
+lanes the model gives 0.583 for the mixed run at ``D = 24`` and 0.706 at 120,
+against 0.5458 and 0.7525 measured on the bench. It does not model the
+output head's time per unit, which sets the end of a stream of many small
+units (run record "Mixed-stream throughput").
 
 We keep ``D = 24``. It is the smallest depth at which the peak workload stays
 at 0.99 or more and both mixed streams reach 90% of their figure at
-``D = 48``. With two lanes the same rule gives 32. The testbench measures
+``D = 48``. With two lanes the same rule gives 48. The testbench measures
 the mixed rate on the mixed run as ``mixed_throughput``.

@@ -32,7 +32,7 @@ above). The runs table and the records of the runs are in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | lane throughput, peak workload | at least 0.99 | 1.0031 | sign-off `bench` |
-| mixed stream throughput | reported only | 0.5458 | same |
+| mixed stream throughput | at least 0.99 | 0.5458 (miss) | same |
 | setup, core clock at SS 0.63 V 100 C | 1.122 ns | -48.3 ps, 76 endpoints (miss) | sign-off `slack` |
 | hold at SS, TT, FF | no negative slack | -17.8, -28.3, -31.8 ps, mostly scan inputs (miss) | same |
 | insertion delay at SS | at most 350 ps | 380.6 ps latest, 352.0 ps mean (miss) | `make check-clock`, `final.spef` |
@@ -110,6 +110,8 @@ on an input that it must reject (flow notes, section "Checks").
   SS (record "Clock tree structure").
 - The mutant check misses its bar by one mutant (verification notes,
   section "Mutant survivors").
-- Mixed streams run at about half the peak rate (review item DR-12).
+- Mixed streams run at about half the peak rate (review item DR-12, record
+  "Mixed-stream throughput"). Full rate needs RAM for the side entries that
+  the eight macros do not have.
 - The design has two lanes and eight macros instead of three and twelve
   (record "First synthesis and the number of lanes").
