@@ -115,14 +115,14 @@ the design as it stands.
      - One 32x32 unit followed by 192 4x4 units fills the side FIFOs while the
        large unit drains, and the input stalls at well under one coefficient
        per lane per cycle.
-     - None within the eight macros. Full rate needs side entries for every
-       unit in flight (up to about 250 a lane), slots that take about 32
-       units past one in traceback, and large units staged ahead of older
-       small ones. The entries need RAM words that the macros do not have.
-       The miss is listed in ``signoff/pending``.
+     - None within the eight macros. Near full rate needs side entries for
+       every unit in flight (up to about 250 a lane), slots that take about
+       32 units past one in traceback, large units staged ahead of older
+       small ones, and a faster output head. The entries need RAM words that
+       the macros do not have. The miss is listed in ``signoff/pending``.
      - bench run ``mixed`` (``mixed_throughput``); occupancy model; run
        record "Mixed-stream throughput"
-     - open: ``mixed`` 0.5458 as built; best trial 0.9197 with flip-flop
+     - open: ``mixed`` 0.5458 as built; best trial 0.9451 with flip-flop
        entries far over the area budget
    * - DR-13
      - high

@@ -390,10 +390,10 @@ The side FIFO depth sets how many small units can pass a large one. The
 occupancy model in ``model/`` sets it from the peak workload and from a mixed
 stream of sizes. With 24 entries a lane, a stream of large units among small
 ones runs at about half the peak rate (``mixed_throughput`` 0.5458 against
-the specification's 0.99). Full rate needs an entry for every unit in flight,
-up to about 250 a lane, which only RAM can hold, and more units a slot and
-large units staged ahead of small ones (run record "Mixed-stream
-throughput").
+the specification's 0.99). Near full rate needs an entry for every unit in
+flight, up to about 250 a lane, which only RAM can hold, more units a slot,
+large units staged ahead of small ones and a faster output head (run record
+"Mixed-stream throughput").
 
 Memories
 --------

@@ -9,39 +9,43 @@ two lanes, 24 side entries a lane)::
     PASS  bench        16 of 16 items passed, 42 s
     figures: bench_lane_throughput=1.0031 bench_mixed_throughput=0.5458
 
-We tried three lane designs on the RTL of that commit to find what limits the
-rate. None reached 0.99, and none fits the memories or the area budget, so
-the RTL is unchanged and the goal stands in ``signoff/pending``.
+We tried three lane designs on the RTL of that commit. The best reached
+0.9451. None reached 0.99, and each keeps its side entries in flip-flops far
+beyond the area budget, because the eight macros have no words to spare for
+them. The RTL is unchanged, and the goal stands in ``signoff/pending``.
 
 Cause
 -----
 
-A 32x32 unit spends 2,048 cycles in the forward pass of one slot and 1,024
-in its traceback. The units behind it finish on the other three slots and
-must wait in the lane for it to leave, each holding a side entry. With 24
+A 32x32 unit spends 2,048 cycles in the forward pass of one slot and about
+1,030 in its traceback. The units behind it finish on the other three slots
+and wait in the lane until it leaves, each holding a side entry. With 24
 entries a lane both side FIFOs are full a few hundred cycles after the large
 unit starts, the input stops, and the free slots run dry.
 
-Deeper side storage moves the limit elsewhere. A slot keeps at most four
-units from assignment to the end of traceback, so a slot whose 32x32 unit is
-in traceback stops after three small units for about 900 cycles. With more
-units a slot, the lanes run at full rate for most of the run, and the rate is
-then set by the end of the stream. Units are staged to slots in arrival order
-within a lane, so the second 32x32 unit waits behind the lane's older small
-units and starts its forward pass late. Its traceback and the drain of the
-193 units behind it then end about 1,300 cycles after the last forward work.
+Deeper side storage alone moves the limit elsewhere:
+
+- A slot keeps at most four units from assignment to the end of traceback,
+  so a slot whose 32x32 unit is in traceback stops after three small units
+  for about 900 cycles.
+- Units go to slots in arrival order within a lane, so the second 32x32
+  unit of the run waits behind its lane's older small units and starts its
+  forward pass late. Its traceback and the drain of the 193 units behind it
+  then end about 1,300 cycles after the last forward work.
+- The drain of many 4x4 units after a large one runs at about one unit
+  every five cycles instead of two (0.4 beats a cycle on ``lvl_*``).
 
 Trials
 ------
 
-Each trial changed only the lane and store parameters or logic listed,
-built the bench as the sign-off command does (Verilator, ``+test=mixed``,
-seed 1), and checked every level beat and cost against the model. Every
-trial passed bit-exact. The trial RTL was not kept.
+Each trial changed only the RTL listed, built the bench as the sign-off
+command does (Verilator, ``+test=mixed``, seed 1), and checked every level
+beat and cost against the model. Every trial passed. Cycle numbers count from
+the start of simulation. The trial RTL was not kept.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 40
+   :widths: 30 10 40
 
    * - change
      - ``mixed_throughput``
@@ -54,7 +58,7 @@ trial passed bit-exact. The trial RTL was not kept.
      - side entries
    * - 48 entries, eight units a slot
      - 0.5441
-     - side entries, and the input places more units behind the large one
+     - side entries
    * - 120 entries
      - 0.7525
      - four units a slot while a 32x32 unit is in traceback
@@ -63,61 +67,83 @@ trial passed bit-exact. The trial RTL was not kept.
      - side entries full from cycle 2,500 to 5,500, and one lane idle
    * - 255 entries, 32 units a slot, 10-bit sequence numbers
      - 0.7957
-     - lanes at 31 of 31.25 groups per 500 cycles from cycle 1,000 to
-       6,000; the last 32x32 unit is staged at cycle 3,879, and the run ends
-       about 1,300 cycles after the last forward work
-   * - as above, with 16x16 and 32x32 units staged ahead of older small
+     - the last 32x32 unit is staged at cycle 3,879 behind older small
+       units, and the run ends about 1,300 cycles after the last forward
+       work
+   * - as above, with 16x16 and 32x32 units staged ahead of the older small
        units of their lane
      - 0.9197
-     - the last 32x32 unit is staged at cycle 2,412; the 193 units behind
-       it then drain at about one 4x4 unit every five cycles (0.4 beats a
-       cycle on ``lvl_*`` from cycle 6,250 to 7,250)
+     - the last 32x32 unit is staged at cycle 2,412, and the 193 units
+       behind it drain at one 4x4 unit every five cycles
+   * - as above at 120 entries
+     - 0.9129
+     - as above
+   * - 255 entries as above, and the output head captures the next side
+       entry in the cycle that the present unit leaves, and the output
+       unit pops a unit's first beat in the cycle that it finds its
+       sequence number
+     - 0.9451
+     - forward work ends at about cycle 6,500 in both lanes, and the last
+       units still drain at about 0.4 beats a cycle until cycle 7,070
+   * - as above at 120 entries
+     - 0.9139
+     - the last units wait for side entries
 
-The 120-entry trial also ran ``workload`` at 1.0031, as before. The peak
-workload was not run on the other trials.
+The row with 120 entries is the first design (a deeper side FIFO alone).
+The rows with 8 or 32 units a slot are the second (deeper side FIFO and slot
+queues), and the last four rows the third (large units staged first and a
+faster output head). With 120 entries the
+``workload`` run gave 1.0031, and with the last design at 255 entries it
+gave 1.0030, and ``backpressure`` and ``wrap`` passed. The peak workload was
+not run on the other trials.
 
-In the last trial a 4x4 unit leaves every four cycles from one lane's output
-head (capture of the side entry, read request, read, release) and the output
-unit loses one more cycle between units while it finds the next sequence
-number. Two level beats a unit would need the next entry captured while the
-present one drains, and the next sequence number matched before the last
-beat of the present unit.
+At 0.9451 the window is 5,916 cycles, and 0.99 needs 5,648. The 570 cycles
+of drain after the last forward work would take about 250 at one beat a
+cycle, which suggests that 0.99 is within reach once the drain runs at
+full rate. We did not find what holds the drain at five cycles a unit.
 
 Storage
 -------
 
-The deep trials kept the side entries in flip-flops, 74 bits an entry
-(descriptor, bank, sequence number, cost, done). At 255 entries that is
-about 37,700 flip-flops for two lanes, far beyond the budget of 2,000 um2 of
-added cell area. The entries would have to be RAM words, and the eight
-macros have none to spare:
+The trials kept the side entries in flip-flops, 74 bits an entry
+(descriptor, bank, sequence number, cost, done). At 120 entries that is
+about 17,800 flip-flops for two lanes, and at 255 about 37,700, far beyond
+the budget of 2,000 um2 of added cell area (the design as built has 24,569
+flip-flops in 16,478 um2 of cells, ``make synth``). The slot queues at 32
+units a slot add about 3,500 flip-flops at 27 bits an entry. The entries
+would have to be RAM words, and the eight macros have none to spare:
 
 - The ring (256x256) holds one group of 16-bit coefficients or levels in
-  every word, and its words are already allocated to the units in flight.
+  every word, and in the deep trials it was full for about 1,000 cycles.
 - Each survivor macro (256x128) holds eight positions of two-bit decisions
-  for eight states in every word, and the peak workload needs all 256 words
-  of a slot for one 32x32 unit in traceback and the next in the forward pass.
+  for eight states in every word. A slot reserves a unit's words when the
+  unit is assigned, so the peak workload needs all 256 words for one 32x32
+  unit in traceback and the next in the forward pass.
 - The bin-cost macro (128x64) holds two banks of 64 table words. Only bytes
   4 to 7 of words 5 and 7 of each block are unused, 1,024 bits a lane.
 
-Entries indexed by the unit's first ring word would never run out before the
-ring does. With the slice flag dropped, descriptor and bank fit one 32-bit
-word and the cost another, so two kit macros of 256x32 (8.36 x 42 um,
-351 um2 each) a lane would hold them, 1,404 um2 of macro area for two lanes.
-The sequence number would need 10 bits, because up to about 500 units can be
-in flight, or an order FIFO of one bit per unit in the input unit. The slot
-queues would need about 32 units a slot, which is about 3,500 flip-flops for
-two lanes at 27 bits an entry. This adds a fourth kind of macro to every lane,
-so it is an architecture change and needs its own review. It was not tried.
+The survivor macros are the only place with room. The next unit's forward
+pass writes 66 words during the 1,030 cycles of the previous unit's
+traceback, so a slot that reserved words group by group, not unit by unit,
+would need 194 words at the peak and leave about 60 a macro, 120 a lane. At
+two 64-bit entries a word (descriptor without the slice flag, bank and cost)
+that is 240 entries a lane, but every entry write would be a read, modify
+and write of a port that the forward pass must never wait for. We did not
+try it.
+
+Outside the eight macros, two kit macros of 256x32 a lane (8.36 x 42 um,
+351 um2 each) would hold the entries, indexed by the unit's first ring word,
+with 1,404 um2 of macro area for two lanes. That adds a fourth kind of macro
+to every lane against the memory plan of the specification, and a floorplan
+change, so it needs its own review. It was not tried either.
 
 Not checked
 -----------
 
-- No synthesis, area figure or timing of any trial. The design as built
-  synthesizes to the cell count in ``build/rdoq/cells.txt`` of its own run.
-- The peak workload on the trials other than 120 entries.
+- No synthesis, area figure or timing of any trial.
+- The peak workload on the trials other than the two named above.
 - The trials with three lanes.
 - The occupancy model now stages units in arrival order with four units a
   slot, as the RTL does. It gives 0.583 for the mixed run at 24 entries and
-  0.706 at 120, against 0.5458 and 0.7525 on the bench, and it does not
-  model the output head's time per unit.
+  0.706 at 120, against 0.5458 and 0.7525 on the bench. It does not model
+  large units staged first or the output head's time per unit.
