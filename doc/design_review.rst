@@ -118,8 +118,9 @@ the design as it stands.
      - None within the eight macros. Near full rate needs side entries for
        every unit in flight (up to about 250 a lane), slots that take about
        32 units past one in traceback, large units staged ahead of older
-       small ones, and a faster output head. The entries need RAM words that
-       the macros do not have. The miss is listed in ``signoff/pending``.
+       small ones, and a faster traceback of small units. The entries need
+       RAM words that the macros do not have. The miss is listed in
+       ``signoff/pending``.
      - bench run ``mixed`` (``mixed_throughput``); occupancy model; run
        record "Mixed-stream throughput"
      - open: ``mixed`` 0.5458 as built; best trial 0.9451 with flip-flop

@@ -194,10 +194,11 @@ which is out of proportion to the lane's budget.
 
 Figures above 1 come from the measuring window, which starts after unit
 ``2 * LANES`` has left while the lanes already hold later units. With two
-lanes the model gives 0.583 for the mixed run at ``D = 24`` and 0.706 at 120,
-against 0.5458 and 0.7525 measured on the bench. It does not model the
-output head's time per unit, which sets the end of a stream of many small
-units (run record "Mixed-stream throughput").
+lanes the model gives 0.583 for the mixed run at ``D = 24`` and 0.706 at
+120, against 0.5458 on the bench and 0.7525 in the bench's 120-entry trial.
+Its traceback takes one cycle a position, while the RTL's starts a 4x4 unit
+about every 25 cycles, which sets the end of a stream of many small units
+behind a large one (run record "Mixed-stream throughput").
 
 We keep ``D = 24``. It is the smallest depth at which the peak workload stays
 at 0.99 or more and both mixed streams reach 90% of their figure at

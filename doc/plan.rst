@@ -392,8 +392,8 @@ stream of sizes. With 24 entries a lane, a stream of large units among small
 ones runs at about half the peak rate (``mixed_throughput`` 0.5458 against
 the specification's 0.99). Near full rate needs an entry for every unit in
 flight, up to about 250 a lane, which only RAM can hold, more units a slot,
-large units staged ahead of small ones and a faster output head (run record
-"Mixed-stream throughput").
+large units staged ahead of small ones and a faster traceback of small units
+(run record "Mixed-stream throughput").
 
 Memories
 --------

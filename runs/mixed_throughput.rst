@@ -32,8 +32,11 @@ Deeper side storage alone moves the limit elsewhere:
   unit of the run waits behind its lane's older small units and starts its
   forward pass late. Its traceback and the drain of the 193 units behind it
   then end about 1,300 cycles after the last forward work.
-- The drain of many 4x4 units after a large one runs at about one unit
-  every five cycles instead of two (0.4 beats a cycle on ``lvl_*``).
+- Each slot has one traceback, which takes the slot's units in order.
+  During a 32x32 unit's traceback the same slot's forward pass finishes
+  about 30 small units. The traceback then takes about 25 cycles for each
+  4x4 unit against 32 in the forward pass, so the backlog clears slowly and
+  sets the end of the run.
 
 Trials
 ------
@@ -73,8 +76,8 @@ the start of simulation. The trial RTL was not kept.
    * - as above, with 16x16 and 32x32 units staged ahead of the older small
        units of their lane
      - 0.9197
-     - the last 32x32 unit is staged at cycle 2,412, and the 193 units
-       behind it drain at one 4x4 unit every five cycles
+     - the last 32x32 unit is staged at cycle 2,412; the units behind it
+       wait for traceback and drain at about 0.4 beats a cycle
    * - as above at 120 entries
      - 0.9129
      - as above
@@ -83,8 +86,9 @@ the start of simulation. The trial RTL was not kept.
        unit pops a unit's first beat in the cycle that it finds its
        sequence number
      - 0.9451
-     - forward work ends at about cycle 6,500 in both lanes, and the last
-       units still drain at about 0.4 beats a cycle until cycle 7,070
+     - forward work ends at about cycle 6,500 in both lanes; at cycle 6,000
+       up to 27 units a slot wait for traceback, and the last starts at
+       cycle 6,950
    * - as above at 120 entries
      - 0.9139
      - the last units wait for side entries
@@ -97,10 +101,17 @@ faster output head). With 120 entries the
 gave 1.0030, and ``backpressure`` and ``wrap`` passed. The peak workload was
 not run on the other trials.
 
-At 0.9451 the window is 5,916 cycles, and 0.99 needs 5,648. The 570 cycles
-of drain after the last forward work would take about 250 at one beat a
-cycle, which suggests that 0.99 is within reach once the drain runs at
-full rate. We did not find what holds the drain at five cycles a unit.
+At 0.9451 the window is 5,916 cycles, and 0.99 needs 5,648. At cycle 6,000
+the two slots of lane 0 held 17 and 27 units that had left the forward pass
+and waited for traceback, and slot B of lane 1 held 16. Each slot started a
+traceback about every 25 cycles, and the last started at cycle 6,950, so the
+last 570 cycles of the run drain at about 0.4 beats a cycle. A faster
+traceback of small units is the next limit to remove. The output head is a
+further one: a lane delivers a 4x4 unit every three cycles at best, because
+it requests the next word only when the low half of the present one moves
+to the output register. A trial that requested it in the cycle that the
+present word lands gave 0.9447 and hung the ``backpressure`` run, so it was
+dropped.
 
 Storage
 -------
@@ -145,5 +156,7 @@ Not checked
 - The trials with three lanes.
 - The occupancy model now stages units in arrival order with four units a
   slot, as the RTL does. It gives 0.583 for the mixed run at 24 entries and
-  0.706 at 120, against 0.5458 and 0.7525 on the bench. It does not model
-  large units staged first or the output head's time per unit.
+  0.706 at 120, against 0.5458 on the bench and 0.7525 in the 120-entry
+  trial. It does not model
+  large units staged first, the traceback's time per unit beyond its
+  positions, or the output head's time per unit.
