@@ -43,8 +43,9 @@ Trials
 
 Each trial changed only the RTL listed, built the bench as the sign-off
 command does (Verilator, ``+test=mixed``, seed 1), and checked every level
-beat and cost against the model. Every trial passed. Cycle numbers count from
-the start of simulation. The trial RTL was not kept.
+beat and cost against the model. Every trial in the table passed bit-exact.
+Cycle numbers count from the start of simulation. The trial RTL was not
+kept.
 
 .. list-table::
    :header-rows: 1
