@@ -191,8 +191,14 @@ survivor macros of a lane are taken in name order, slot A first.
 
 A channel must be at least 14 um wide, since the 525 pins of a coefficient
 macro fill about 11 um of M3 and M5 tracks and a facing survivor pair about
-12 um. The core is wider than two lanes need at that width, so the spare
-width is shared out among the four channels, which gives 40.6 um each.
+12 um. We make every channel 16 um wide. The core is wider than two lanes need
+at that width, so the spare band width (98.7 um) goes to three logic strips of
+32.9 um: at the west end beside lane 0's coefficient channel, between the
+lanes beside lane 1's coefficient channel, and at the east end. The input
+logic can sit at the west end, the output logic at the east end, and the root
+of the clock tree in the middle strip under the clock pin. The first layout
+shared the spare width out among the channels (40.6 um each), which left about
+13,900 um2 of the band empty and packed every cell into the 100 um below it.
 
 The channels between macros carry soft placement blockages, so that global
 placement leaves them to the macro buses and to buffers. Below each channel a
@@ -249,7 +255,7 @@ rail. The grid stage and the drop analysis read only this map.
    * - M5
      - vertical
      - 0.12
-     - 5.4
+     - 10.8
      - straps over the whole core, joining the macros' M4 supply pins
    * - M6
      - horizontal
@@ -285,10 +291,43 @@ scratch session, and every cell below the macro band draws 2.6 W/mm2 for its
 area, the logic area's density at the peak workload. Each macro draws its own
 figure (4.0, 2.5 and 1.2 mW), which also stands for the band's 1.1 W/mm2. The
 limit is 2.4% of the typical corner's 0.70 V at the workload's power, which is
-3% at 1.25 times that power. The M5 to M7 straps are the kit's usual ones,
-kept narrow for the routes that leave the channels over the macros. M8 and M9
+3% at 1.25 times that power. The M5 to M7 straps keep the kit's usual widths,
+narrow for the routes that leave the channels over the macros. M8 and M9
 carry nothing else, so they are made wide, and the record in ``runs/`` gives
 the drop before and after widening them.
+
+Every M5 strap is joined to the M2 rails by a via stack at each row, which
+blocks M3 and M4 tracks, so the M5 pitch is set from the drop budget rather
+than at the densest that fits. The analysis counts the logic strips in the
+band at the same 2.6 W/mm2. It gave, on the floorplan of this revision:
+
+.. list-table:: Floorplan drop by strap pitch
+   :header-rows: 1
+
+   * - M5 pitch (um)
+     - M6 pitch (um)
+     - VDD
+     - VSS
+   * - 5.4
+     - 5.4
+     - 1.08%
+     - 1.19%
+   * - 8.1
+     - 8.1
+     - 1.58%
+     - 1.63%
+   * - 10.8
+     - 5.4
+     - 1.80%
+     - 1.69%
+   * - 10.8
+     - 10.8
+     - 2.83%
+     - 2.60%
+
+We take M5 at 10.8 um and M6 at 5.4 um, which halves the via stacks and keeps
+the estimate 25% below the 2.4% limit. The estimate read 15% above sign-off's
+drop on the first routed layout (1.19% against 1.02% on VSS).
 
 Placement and scan
 ------------------
@@ -296,7 +335,9 @@ Placement and scan
 Before placement every port gets a buffer (``buffer_ports``, and by hand for
 ``test_mode`` and ``scan_en``, which are under case analysis). Global
 placement runs once without the pins, the pins are placed again against the
-cell locations, and a routability-driven global placement follows at a target density of 0.62. ``repair_design`` then fixes slew,
+cell locations, and a routability-driven global placement follows at a target density of 0.56,
+close to the average over the rows outside the channels, so that the cells
+spread into the band's logic strips. ``repair_design`` then fixes slew,
 capacitance and fanout with the wires estimated from placement. Setup is
 repaired only after the scan swap, in the detailed placement stage.
 
@@ -328,15 +369,22 @@ Clock tree
 ----------
 
 The clock tree stage (``flow/cts.tcl``) starts from the placed database with
-the slow and the fast corner loaded. Before the tree is built:
+the slow, typical and fast corners loaded. Before the tree is built:
 
 - The eight macros' clock pins are taken off the clock, so that the tree
   builder does not balance them on a tree of their own.
-- Every clock gate with more than 96 registers is cloned. Its registers are
-  split by recursive bisection of their positions into groups of at most 96,
+- Every clock gate with more than 32 registers is cloned. Its registers are
+  split by recursive bisection of their positions into groups of at most 32,
   and each clone, placed at its group's centre, takes one group. Synthesis
   gives one gate to each enable, and the forward-pass gate of a lane clocked
-  about 3,900 registers, whose subtree set the latency of the whole tree.
+  about 3,900 registers, whose subtree set the latency of the whole tree. A
+  group of 32 is one leaf cluster, so no gate has more than one buffer level
+  below it.
+- Every gate and clone becomes ``ICGx2_ASAP7_75t_SL``. Synthesis maps the
+  wrapper to the smallest RVT gate, which is a stage of every gated clock path.
+- ``scan_en`` and ``test_mode`` are repaired for slew and fanout with their
+  case analysis taken off, because the clones' ``SE`` pins joined the
+  ``scan_en`` tree after the scan stage had buffered it.
 
 ``clock_tree_synthesis`` then builds one tree for ``clk`` and one for
 ``pclk`` from SLVT buffers (leaf clusters of at most 32 registers within
@@ -351,11 +399,11 @@ After the tree:
   budgets count from the mean register arrival.
 - Each macro gets an SLVT buffer beside its clock pin, fed from the register
   tree (reached from the clock through buffers only) at the net that puts the
-  macro 35 ps ahead of the mean register arrival. The choice is measured and
+  macro 20 ps ahead of the mean register arrival. The choice is measured and
   corrected in up to four rounds, since the wire from the tree to the band is
   long. ``cts_macro_clocks.txt`` lists each macro's arrival.
-- Setup and then hold are repaired at both corners, with 10 ps and 15 ps of
-  margin, and the cells are legalized again.
+- Setup and then hold are repaired at the three corners, with 10 ps and 15 ps
+  of margin, and the cells are legalized again.
 
 The scan hold stage (``flow/scan_hold.tcl``) reads the ``shift`` constraints
 and repairs hold on the scan paths, which are timed only in that mode.
@@ -363,12 +411,28 @@ and repairs hold on the scan paths, which are timed only in that mode.
 Routing and finishing
 ---------------------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7, with every layer's
-capacity derated by 25% for global routing. The global route stage repairs
-electrical rules and setup on the routed wires, inside an incremental global
-route. It does not repair hold, because that repair ran for over 20 minutes
-without finishing one pass on this design. Hold is repaired after the clock
-tree and, on the routed database, by ``flow/eco_hold.tcl``.
+Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing holds
+back 55% of M2's capacity, 45% of M3's, 40% of M4's, 30% of M5's and 25% of
+M6's and M7's (``ROUTING_LAYER_ADJUSTMENTS``). M2 carries the cells' pin
+access and is held back most. The first layout used 25% on every layer, which
+filled M2 to M4 to 41, 35 and 32% and left M7 at 0.5%, and the detailed
+router's first pass then ended with 55,000 violations, mostly on M2 and M3.
+The global route stage repairs electrical rules and setup on the routed
+wires, inside an incremental global route. It does not repair hold, because
+that repair ran for over 20 minutes without finishing one pass on this design.
+Hold is repaired after the clock tree and in the ECO stage.
+
+The detailed router runs up to 25 passes and stops early once no violation is
+left. With eight threads it took up to 47.8 GB on the first layout, so
+``scripts/swap.sh`` first adds a swap file under ``/var/cache/rdoq`` where
+memory and swap together are below 64 GB. Only root can add one, and without
+it the stage stops before the router starts.
+
+The ECO stage (``flow/eco.tcl``) reads the routed database, extracts it, and
+repairs setup and then hold at the three corners with 5 ps and 10 ps of
+margin inside an incremental global route. Placed cells are locked, so that
+only new and resized cells move. Every net of such a cell loses its wires, and
+the detailed router connects them again.
 
 The router has no layer range for single nets. Before detailed routing, the
 guides of the clock trunk (the pin buffer's net and the first level of the
