@@ -5,8 +5,21 @@ The faults below were found in the architecture plan before design work, by
 working concrete cases against the requirements. A second reading of the plan
 added DR-12 to DR-15. Each row gives the failing case, its
 severity, the fix taken into the specification, and the test or run that
-covers it. The status column says whether that test or run has been made on
-the design as it stands.
+covers it. The status column gives the result of that test or run and names
+the run.
+
+Most statuses come from three runs:
+
+- the whole sign-off run (record "Whole sign-off run"), ``signoff run
+  signoff/rdoq.toml --record`` on the routed layout of the flow at commit
+  5b8ad9b, RTL of 4359f05. Its ``gatesim`` check repeats every bench run on
+  the synthesized and the routed netlist, each from three random starts and
+  from all ones, which is what "gate level" means below.
+- ``signoff run signoff/rdoq.toml --only bench`` at commit 90b0476, after the
+  testbench's reset runs were extended. It passed all twelve runs (16 of 16
+  items). The gate-level runs have not been repeated with this testbench.
+- ``python3 -m pytest -q tests/test_model.py`` at commit 90b0476, 32 of 32
+  model tests passed.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +39,8 @@ the design as it stands.
        configuration.
      - bench run ``wrap`` (every ring wraps twice, every level checked);
        gate-level runs from random starts
-     - ``wrap`` passes on RTL; gate level not run
+     - passes: ``wrap`` on RTL in both bench runs, and at gate level in the
+       whole sign-off run
    * - DR-2
      - high
      - Normalizing the metrics makes every cost zero, and the normalizing
@@ -34,8 +48,11 @@ the design as it stands.
      - No normalization; 32-bit saturating metrics, best final metric is the
        cost.
      - bench run ``edge`` (QP 0 and 51, lambda 1023, full scale); model test
-       of saturation; recurrence path at placement
-     - ``edge`` and model tests pass; placed recurrence within 8 ps of zero slack
+       of saturation; recurrence path at placement and in sign-off ``slack``
+     - ``edge`` passes on RTL and at gate level, model tests pass; placed
+       recurrence within 8 ps of zero slack (record "Placement at two
+       lanes"); in the whole sign-off run no trellis register is among the
+       76 endpoints that miss setup at SS, but ``slack`` fails
    * - DR-3
      - high
      - Per-slot rings stall the in-order input, and side FIFOs sized by ring
@@ -44,8 +61,9 @@ the design as it stands.
        sequence number, side depth from the occupancy model.
      - bench runs ``workload`` (``lane_throughput``), ``mixed``,
        ``backpressure``
-     - ``workload`` 1.0031, ``backpressure`` passes, ``mixed`` 0.5458
-       (DR-12)
+     - ``workload`` 1.0031, ``backpressure`` passes, ``mixed`` passes
+       bit-exact at 0.5458 against 0.99 (DR-12), in both bench runs and at
+       gate level
    * - DR-4
      - high
      - Full HEVC context rules give up to eleven edges into a state, which a
@@ -54,7 +72,7 @@ the design as it stands.
        standards.
      - model assertion at every step; model test over every state and
        candidate case
-     - passes
+     - passes (model tests at 90b0476)
    * - DR-5
      - high
      - Two slots sharing one bin-cost macro keep its port busy, so table loads
@@ -62,14 +80,15 @@ the design as it stands.
      - Eight words per group cover both context sets; the port is at most
        half busy.
      - bench run ``workload`` with a table reload in flight
-     - ``workload`` 1.0031 with a reload in flight
+     - ``workload`` passes at 1.0031 with a reload in flight, in both bench
+       runs and at gate level
    * - DR-6
      - medium
      - AVC 4:2:0 units do not fit the framing (chroma DC, AC, categories).
      - Descriptor carries the AVC category; chroma DC is one beat; AC sends 15
        coefficients in 16 positions.
      - bench run ``mixed`` with every AVC category
-     - ``mixed`` passes
+     - ``mixed`` passes on RTL in both bench runs and at gate level
    * - DR-7
      - medium
      - Gated registers see no edge during a synchronous reset and keep random
@@ -78,7 +97,10 @@ the design as it stands.
        cover the gate latch.
      - bench run ``reset_min``; four-state run; gate-level runs from random
        starts
-     - ``reset_min`` passes from a random start; four-state and gate level not run
+     - ``reset_min`` passes from a random start in both bench runs and at
+       gate level; the four-state run passes on the routed netlist (``make
+       xprop-sim`` on ``final.v`` of the flow at 5b8ad9b, no control output
+       unknown on 5,365 ``clk`` and 600 ``pclk`` edges)
    * - DR-8
      - medium
      - A descriptor in the same cycle as a table's last beat binds to a bank
@@ -86,7 +108,8 @@ the design as it stands.
      - Binding is explicit: a ``slice_start`` unit takes the next loaded table,
        and a table loads only into a free bank.
      - bench run ``tables``
-     - ``tables`` passes (same cycle lined up with the first table's last beat)
+     - ``tables`` passes (same cycle lined up with the first table's last
+       beat) in both bench runs and at gate level
    * - DR-9
      - medium
      - The IR budget used the block average, but the logic area is denser and
@@ -94,22 +117,34 @@ the design as it stands.
      - Straps sized for the logic area, checked at both lower corners; macros
        counted at their stated figures.
      - floorplan IR record in ``runs/``; sign-off ``ir`` with the bump map
-     - floorplan 1.10% VDD, 1.19% VSS against 2.4%; sign-off ``ir`` not run
+     - sign-off ``ir`` passes in the whole sign-off run, 0.90% VDD and 1.02%
+       VSS against 2.4%, an estimate since the macros draw their stated
+       figures. That layout had M5 straps at 5.4 um. The grid now built has
+       them at 10.8 um, which the floorplan analysis puts at 1.80% VDD and
+       1.69% VSS (flow notes, section "Power grid and bumps"), and sign-off
+       ``ir`` has not run on it.
    * - DR-10
      - medium
      - Macro hold needs two or more buffers per input when macros share one
        tree with the flops.
-     - Macro clock pins taken off before the tree and hung on register leaves
-       about 35 ps early.
+     - Macro clock pins taken off before the tree and fed from the register
+       tree by their own buffers, ahead of the mean register arrival (35 ps
+       planned, 20 ps as built, because the macros count in the skew).
      - clock-tree stage report; hold at FF in sign-off
-     - macros 26 to 46 ps ahead of the mean register arrival at SS
-       (``cts_macro_clocks.txt``); hold at FF in sign-off not run yet
+     - fails: with the 35 ps aim the macros came 26 to 46 ps ahead at SS
+       (``make cts`` of the flow at 5b8ad9b, ``cts_macro_clocks.txt``), and
+       hold fails at SS, TT and FF in the whole sign-off run. At FF 849
+       endpoints miss, 846 of them scan inputs and three of them data inputs
+       of the coefficient macros. No run with the 20 ps aim has been
+       recorded yet.
    * - DR-11
      - low
      - The trellis registers more flip-flops than estimated.
      - Outline derived from the first synthesis.
-     - cell count by module in ``runs/``
-     - done, record "First synthesis and the number of lanes"
+     - cell count by module in ``runs/``; sign-off ``size``
+     - done, record "First synthesis and the number of lanes"; ``size``
+       passes in the whole sign-off run (112,539 logic cells against at most
+       156,000)
    * - DR-12
      - high
      - One 32x32 unit followed by 192 4x4 units fills the side FIFOs while the
@@ -132,7 +167,7 @@ the design as it stands.
      - ``slice_start`` flag in the descriptor; such a unit waits for the next
        loaded table; others keep the current one.
      - bench runs ``slices`` and ``tables``
-     - ``slices`` and ``tables`` pass
+     - ``slices`` and ``tables`` pass in both bench runs and at gate level
    * - DR-14
      - high
      - Without the HEVC scan index, intra units are costed with the diagonal
@@ -141,7 +176,8 @@ the design as it stands.
        indexed by the position under that scan, and 8x8 luma units with a
        horizontal or vertical scan use their own group type.
      - bench run ``mixed`` with every scan index; model tests of the index
-     - ``mixed`` and model tests pass
+     - ``mixed`` passes in both bench runs and at gate level; model tests
+       pass
    * - DR-15
      - medium
      - A reset assertion near a clock edge reaches port registers and clock
@@ -149,4 +185,6 @@ the design as it stands.
      - Two plain flops after each reset synchronizer, so the internal reset is
        clock-aligned; counted in the minimum reset length.
      - bench runs ``reset_core`` and ``reset_min``; ``crossings`` check
-     - reset runs pass; ``crossings`` not run
+     - reset runs pass in both bench runs and at gate level; ``crossings``
+       passes in the whole sign-off run (7 of 7 items), on structure only,
+       with ``rst_n`` listed with its reason and not verified
