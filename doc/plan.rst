@@ -455,7 +455,8 @@ reset synchronizers' first two flops are the only non-scan flops.
 
 Clock gates (``ICGx*`` behind ``rdoq_clock_gate``) sit on register banks that
 load rarely: descriptor and cost registers, the side FIFO, table buffers and
-each idle lane.
+each idle lane. No gate sits behind another. The clock tree stage clones and
+resizes the gates (section "Clock plan").
 
 Verification
 ------------
@@ -476,62 +477,127 @@ measured the same way.
 Floorplan
 ---------
 
-The outline follows from the first synthesis with ``LANES=2`` (record "First
-synthesis and the number of lanes" in ``runs/``). With every flop counted as
-its scan flop the cells take 18,072 um2 and the eight macros 11,926 um2. At
-54% utilization that is a core of 55,550 um2, and at 1.6:1 with a 1.08 um
-margin the outline is 301.1 x 188.2 um (core 298.9 x 186.0 um).
+The outline follows from the synthesis of the frozen RTL (commit 4359f05) with
+``LANES=2``. With every flop counted as its scan flop the cells take 17,537
+um2 and the eight macros 11,926 um2. At 54% utilization that is a core of
+54,562 um2. At 1.6:1 with a 1.08 um margin, rounded up to whole rows (0.27 um)
+and sites (0.054 um), the core is 296.352 x 184.410 um (54,650 um2, 53.9%) and
+the outline 298.512 x 186.570 um (55,693 um2). The first plan took 18,072 um2
+from the first synthesis (record "First synthesis and the number of lanes")
+and gave 301.1 x 188.2 um. That count still held the buffers that ABC strings
+into chains, which the floorplan stage takes out before it counts because
+placement buffers those nets again, and the RTL changed before the freeze.
 
-- The six 84 um tall macros form one band flush with the north edge, lane 0
-  west of lane 1. Per lane, from the west: a channel, the coefficient macro
-  (R0, pins west), slot A's survivor macro back to back with it (MY, pins
-  east), a channel, and slot B's survivor macro (R0, pins west). Macros
-  stand in R0 or MY only, because ``rd_out`` is at their southern end and
-  faces the logic.
-- A lane needs 2 x 14 + 33.25 + 2 x 16.72 = 94.7 um of band at the minimum
-  channel of 14 um, which the pin counts set (525 pins of the coefficient
-  macro fill about 11 um of M3 and M5 tracks, a facing survivor pair about
-  12 um). Two lanes use 189 um of the 299 um core, and the spare width is
-  shared out, so each channel is 41.3 um wide.
-- Cells are kept out of the channels by soft blockages and thinned to 50%
-  over the 10 um at each channel's mouth, where the macro pins' wires leave.
-- The logic area below the band is 102 um tall. Each lane's bin-cost macro
-  stands in its lane's logic area, under the coefficient and slot A macros
-  and clear of both channel mouths.
-- Coefficients enter on the west edge and levels leave on the east edge. Bin
-  costs, APB, resets and test ports are on the south edge, and the clock pin
-  is at the north centre, over the band.
+- The six 84 um tall macros form one band flush with the north edge, from
+  y 101.47 um to the top of the core, lane 0 west of lane 1. Per lane, from the
+  west: a channel, the coefficient macro (R0, pins west), slot A's survivor
+  macro back to back with it (MY, pins east), a channel, and slot B's survivor
+  macro (R0, pins west). Macros stand in R0 or MY only, because ``rd_out`` is
+  at their southern end and faces the logic.
+- A channel must be at least 14 um wide, which the pin counts set (525 pins of
+  the coefficient macro fill about 11 um of M3 and M5 tracks, a facing
+  survivor pair about 12 um). Every channel is 16 um wide, so a lane takes
+  2 x 16 + 33.25 + 2 x 16.72 = 98.7 um of band, 98.8 um with the macros on
+  the site grid. The two lanes have four channels and take 197.6 um of the
+  296.4 um core.
+- The remaining 98.8 um of band goes to three logic strips of 32.9 um: at the
+  west end, between the lanes and at the east end. The input logic can sit in
+  the west strip, the output logic in the east strip, and the root of the
+  clock tree in the middle strip under the clock pin. The first plan shared
+  the spare width out among the channels (41.3 um each). The first layout
+  built that way left much of the band empty and packed every cell into the
+  logic area below it (flow notes, section "Floorplan"), so the spare width
+  now holds logic.
+- Cells are kept out of the channels by soft blockages and thinned to 50% over
+  the 10 um at each channel's mouth, where the macro pins' wires leave. Rows
+  stop 2 um short of every macro.
+- The logic area below the band is 100.4 um tall. Each lane's bin-cost macro
+  stands in it, centred under the lane's coefficient and slot A macros,
+  halfway down the logic area and clear of both channel mouths.
+- Coefficients enter on the west edge and levels leave on the east edge, on M4
+  beside the logic area. Bin costs, APB, resets and test ports are on the
+  south edge on M5, and the clock pin is at the north centre.
 
 Clock plan
 ----------
 
-The clock pin at the north centre is taken over the band on M7 to the root
-buffer at the top of the logic area. The farthest registers are about 250 um
-away, so the trunk runs on M7 and the tree uses LVT buffers. We aim for 300
-ps of insertion and 60 ps of skew at the slow corner, against limits of 350
-and 80 ps. The macros' clock pins are taken off the net before the tree is
-built and hung on register-tree leaves after it, about 35 ps early: the
-macros need 50 ps of hold (55 ps with the derate for a typical-only view),
-and a flop gives about 43 ps of clock-to-Q at FF, so the early macro clock
-covers hold at the macro inputs without hold buffers on each of them.
+The clock pin is at the north centre on M7, over the middle logic strip. A
+``BUFx12_ASAP7_75t_SL`` placed just below it drives the trunk down over the
+band to the root of the tree, which the tree builder would otherwise leave to
+the port's driver. The router has no layer range for single nets, so the
+trunk's guides are moved up to M6 and M7 before detailed routing. The
+farthest registers, in the lower corners, are about 330 um of wire from the
+pin.
+
+Before the tree is built:
+
+- The eight macro clock pins are taken off the clock, so that the tree
+  builder does not balance them on a tree of their own.
+- Every clock gate with more than 32 registers is cloned. Its registers are
+  split into compact groups of at most 32 by recursive bisection of their
+  positions, and each clone, placed at its group's centre, takes one group.
+  The forward-pass gate of a lane alone clocked about 3,900 registers, and
+  its subtree set the latency of the whole tree. A group of 32 is one leaf
+  cluster, so no gate has more than one buffer level below it.
+- Every gate and clone becomes ``ICGx2_ASAP7_75t_SL``. Synthesis maps the
+  wrapper to the smallest RVT gate, which is a stage of every gated clock
+  path.
+
+The tree for ``clk`` and the small one for ``pclk`` are built from SLVT
+buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``), with leaf clusters of at most
+32 registers within 50 um, and the gates' subtrees are balanced against the
+ungated registers. The first plan had LVT buffers. On the same placement the
+SLVT tree was the shorter one (record "Clock tree structure"), and its buffers
+keep the SLVT share under the specification's 32%, so the tree is built from
+SLVT. We aim for 300 ps of insertion and 60 ps of skew at the slow corner,
+against limits of 350 and 80 ps.
+
+After the tree each macro gets its own ``BUFx4_ASAP7_75t_SL`` beside its
+clock pin. The buffer is fed from the register tree at the net that puts the
+macro 20 ps ahead of the mean register arrival, and the choice is
+measured and corrected in up to four rounds, to within 6 ps, since the wire
+from the tree to the band is long. The macros need 50 ps of hold, 55 ps with
+the 10% derate of their typical-only view and 65 ps with the 10 ps hold
+uncertainty. A flop gives 30 to 45 ps of clock-to-Q at FF, depending on its
+load, so 20 ps early covers 50 to 65 ps and the clock tree stage's hold
+repair pads the inputs that fall short. The first plan had 35 ps, which covers
+hold at the macro inputs almost without buffers. The macro clock pins count
+in the skew limit, though (flow notes, section "Checks"), and at 35 ps they
+were the earliest sinks of the tree, so the macros are clocked 20 ps early
+and the difference is paid in hold buffers.
 
 Power grid
 ----------
 
 Bumps stand at a 50 um pitch over the outline, the first at (25, 25) um from
 the lower-left corner, VDD where column plus row is even and VSS where it is
-odd. On 301.1 x 188.2 um that is 6 x 4 = 24 bumps, 12 a rail.
+odd. On 298.512 x 186.570 um that is 6 x 4 = 24 bumps, 12 a rail.
 ``scripts/bump_map.py`` writes the map from the outline, and the grid and the
 drop analysis read only that map.
 
 The limit is 3% static drop at 1.25 times the peak workload's power, which is
 2.4% (16.8 mV at 0.70 V) at the workload's own power, since static drop
-scales with current. The logic area draws about 2.6 W/mm2 and the band about
-1.1 W/mm2, and the lower corners are far from their nearest bump of each
-rail. We give 60% of the drop to M8 and M9, 25% to M5 to M7 and 15% to the
-rails. Rails run on M1 and M2, straps on M5 and M6 over the whole core (M5
-over the macros reaches their M4 supply pins), M7 straps at 10.8 um, and
-pairs of wide M8 and M9 straps collect from each bump's landing. M8 and M9
-carry nothing else, so they are widened rather than M5 to M7, whose tracks
-the macro buses need. The floorplan analysis (record "Static drop at the
-floorplan" in ``runs/``) sized them.
+scales with current. The logic area and the band's logic strips draw about
+2.6 W/mm2. The six band macros draw 18.0 mW, about 1.1 W/mm2 over the
+2 x 98.8 x 84 um of band that the lanes take. The lower corners are the
+farthest points from a bump of either rail. The first plan gave 60% of the
+drop to M8 and M9, 25% to M5 to M7 and 15% to the rails.
+
+- Rails run on M1 and M2 over every row.
+- Straps run on M5 at a pitch of 10.8 um and on M6 at 5.4 um over the whole
+  core, and M5 over the macros joins their M4 supply pins. M7 straps are at
+  10.8 um.
+- Pairs of 2 um M8 straps every 6.25 um and of 8 um M9 straps every 25 um
+  form the mesh. An M9 pair is centred on each bump column, so that every
+  bump lands on a strap of its own net, and a 16 um pin on that strap under
+  the bump is where the grid is fed.
+
+M8 and M9 carry nothing else, so they are widened rather than M5 to M7, whose
+tracks the macro buses need. Every M5 strap is joined to the M2 rails by a via
+stack at each row, which takes M3 and M4 tracks, so the M5 pitch is set from
+the drop budget rather than at the densest that fits. The first grid had M5 at
+5.4 um. At 10.8 um, with the logic strips counted, the floorplan analysis
+still leaves a quarter of the limit in hand, and the via stacks are halved
+(flow notes, section "Power grid and bumps"). This gives M5 a larger part of
+the drop than the first plan's split. The record "Static drop at the
+floorplan" sized the M8 and M9 straps.
