@@ -159,28 +159,30 @@ That gives the core, and a 1.08 um margin on each side gives the outline at
 1.6:1, long side west to east. The stage writes the figures to
 ``build/rdoq/floorplan.txt``.
 
-.. list-table:: Outline at LANES = 2
+.. list-table:: Outline at LANES = 2 (``floorplan.txt``, flow at this revision)
    :header-rows: 1
 
    * - item
      - value
    * - cells, as scan netlist
-     - 17,450 um2
+     - 17,537 um2
    * - macros (8)
      - 11,926 um2
    * - core
-     - 295.92 x 184.14 um
+     - 296.352 x 184.410 um
    * - outline
-     - 298.08 x 186.30 um
+     - 298.512 x 186.570 um
    * - starting utilization
      - 53.9%
    * - macro band
-     - y 101.18 to 185.18 um
+     - y 101.472 to 185.472 um
    * - channel width
-     - 40.58 um
+     - 16.00 um
+   * - logic strip width
+     - 32.89 um
 
 The six 84 um tall macros form one band flush with the north edge of the
-core, lane 0 west of lane 1. Each lane holds, from the west, a
+core, lane 0 west of lane 1. Each lane holds, from the west, a logic strip, a
 channel, the coefficient macro (R0, pins west), slot A's survivor macro back to
 back with it (MY, pins east), a second channel, and slot B's survivor macro
 (R0, pins west). The 128x64 bin-cost macro of each lane stands in the lane's
