@@ -245,7 +245,7 @@ close $report
 # SETUP AND HOLD REPAIR
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -80,3 +80,12 @@ foreach pattern $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells */$pattern]
 }
 set_thread_count $::env(THREADS)
+
+# The kit's hold buffers fall under the low-drive rule, but they give hold repair several times a small buffer's delay
+# each, so they are freed for that repair alone. With plain buffers only, repair after the first tree stopped 31 ps
+# short at FF after 4,255 buffers.
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells */$::env(HOLD_BUFFERS)]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells */$::env(HOLD_BUFFERS)]
+}

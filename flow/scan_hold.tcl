@@ -9,7 +9,7 @@ source flow/load.tcl
 # repairs their hold at every corner, and the stages after it work in functional mode.
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect
