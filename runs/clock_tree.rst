@@ -103,3 +103,79 @@ stays open.
 
 Not tried: an own trunk or H-tree with the builder run only below it, and
 SLVT clock gates (the wrapper instantiates the RVT gate).
+
+Second layout: gate cells, clone size and builder options
+---------------------------------------------------------
+
+Runs: scratch sessions of the clock tree stage on the second layout's
+``detail_place.odb`` (logic strips in the band, placement density 0.56), four
+threads each, stopped after the macro clocks. Figures are register clock-pin
+arrivals at SS on placement-estimated wires, as above. Every run swaps the
+gates to SLVT and repairs the ``scan_en`` tree after cloning.
+
+The second layout's first tree showed where the latency goes. The builder
+counts the 814 gates (clones included) as macro sinks and builds them a tree
+of their own, then pads the 1,814 ungated registers' tree to the gates' depth
+with five delay buffers on its trunk (``delaybuf_49_clk`` to
+``delaybuf_53_clk``, 115 ps). The latest register is an ungated one, about
+30 ps after the mean, so the padding overshoots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - gate cell
+     - clone limit
+     - builder options
+     - mean (ps)
+     - latest (ps)
+     - register spread (ps)
+   * - A (taken)
+     - ICGx2 SLVT
+     - 32
+     - as before
+     - 349.0
+     - 382.6
+     - 75.6
+   * - B
+     - ICGx2 SLVT
+     - 32
+     - ``-no_insertion_delay``
+     - 363.0
+     - 435.7
+     - 200.1
+   * - C
+     - ICGx4 SLVT
+     - 32
+     - ``-clk_nets {clk pclk}`` (no tree below the gates)
+     - 322.1
+     - 419.5
+     - 153.8
+   * - F
+     - ICGx4 SLVT
+     - 16
+     - same as C
+     - 320.1
+     - 382.0
+     - 97.0
+   * - G
+     - ICGx2 SLVT
+     - 32
+     - ``-macro_clustering_size 32 -macro_clustering_max_diameter 50``
+     - 364.9
+     - 421.5
+     - 138.4
+
+- B drops the gates' subtrees from the balance, so ungated registers arrive
+  up to 200 ps before gated ones.
+- C and F take the padding away and lower the mean by 27 to 29 ps, but a gate
+  then drives its group directly, and a spread-out group of 32 registers gave
+  57 ps of wire after the gate. Halving the groups (F) brought the spread to
+  97 ps, still over the 80 ps skew limit.
+- G clusters the gates and adds a level.
+
+We keep A. Its latest arrival is still about 30 ps over the 350 ps limit, and
+its spread of 75.6 ps before routing leaves little of the skew limit. Not
+tried for lack of time: trimming the ungated trunk's delay buffers by
+measurement after the tree, and an own H-tree over the gates with the builder
+run only below it.
