@@ -99,7 +99,7 @@ image-routed: $(OUT)/final.odb flow/image_routed.tcl
 # The whole sign-off run on the final layout, then the project's own checks, each also on an input that it must
 # reject. Sign-off exits 0 when every failing check stands in signoff/pending.
 OWN_CHECKS = check-floorplan check-floorplan-fails check-clock check-clock-fails check-slvt check-slvt-fails \
-	scan-sim scan-sim-fails xprop-sim xprop-sim-fails
+	scan-sim scan-sim-fails xprop-sim xprop-sim-fails views views-fails
 
 signoff: $(OUT)/final.odb $(OUT)/final.gds signoff/rdoq.power.toml
 	signoff run signoff/rdoq.toml --out build/signoff/rdoq
@@ -239,3 +239,87 @@ xprop-sim-fails: $(GATE_NETLIST) $(GATE_SCRIPTS) tb/gate/xprop_tb.sv
 	$(call xprop_build,$(GATE_DIR)/xprop_held.v,$(GATE_DIR)/xprop_held)
 	! $(call xprop_run,$(GATE_DIR)/xprop_held,+cycles=100)
 	grep "^FAIL coef_ready unknown on " $(GATE_DIR)/xprop_held/xprop.log
+
+# HAND-OFF VIEWS
+# Every view comes from the final database. Each corner's Liberty model and SPEF are written in a session of its own,
+# because with several corners loaded the fast model gets the slow corner's delays.
+.PHONY: views views-fails
+
+VIEWS = $(OUT)/views
+VIEW_CORNERS = SS TT FF
+VIEW_TOLERANCE_PS = 5
+SDC_VIEWS = $(VIEWS)/timing_model.sdc
+VIEW_FILES = $(VIEWS)/rdoq.gds $(VIEWS)/rdoq.lef $(VIEWS)/rdoq.v $(VIEWS)/rdoq_physical.v \
+	$(VIEWS)/rdoq_func.sdc $(VIEWS)/rdoq_shift.sdc $(SDC_VIEWS) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rdoq_$(corner).lib $(VIEWS)/rdoq_$(corner).spef)
+export VIEWS SDC_VIEWS
+
+# $(1) is the script, $(2) the log's name.
+view_session = $(OPENROAD) $(1) > $(VIEWS)/$(2).log 2>&1 || { tail -25 $(VIEWS)/$(2).log; false; }
+
+views: $(VIEW_FILES) $(VIEWS)/readback.txt \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/port_timing_flat_$(corner).txt $(VIEWS)/port_timing_model_$(corner).txt)
+	cat $(VIEWS)/readback.txt
+	python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE_PS) --async-inputs $(ASYNC_INPUTS) \
+		--out $(VIEWS)/port_timing.txt \
+		$(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS)/port_timing_flat_$(corner).txt $(VIEWS)/port_timing_model_$(corner).txt)
+
+$(VIEWS)/rdoq.gds: $(OUT)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rdoq.lef $(VIEWS)/rdoq.v $(VIEWS)/rdoq_physical.v &: $(OUT)/final.odb flow/views.tcl
+	mkdir -p $(VIEWS)
+	$(call view_session,flow/views.tcl,views)
+
+$(VIEWS)/rdoq_func.sdc $(VIEWS)/rdoq_shift.sdc: $(VIEWS)/rdoq_%.sdc: $(OUT)/final.odb flow/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	mkdir -p $(VIEWS)
+	MODE=$* $(call view_session,flow/views_sdc.tcl,views_sdc_$*)
+
+# The models are written under the functional constraints without the inputs' driving cell, which write_timing_model
+# would count into every arc.
+$(SDC_VIEWS): $(SDC_FUNC)
+	mkdir -p $(VIEWS)
+	grep -vh '^set_driving_cell' $(SDC_FUNC) > $@
+	! grep -n 'set_driving_cell' $@
+
+$(VIEWS)/rdoq_%.lib $(VIEWS)/rdoq_%.spef &: $(OUT)/final.odb $(SDC_VIEWS) flow/views_corner.tcl
+	CORNER=$* $(call view_session,flow/views_corner.tcl,views_$*)
+
+# READBACK
+# The abstract is linked under a top that holds one instance of it, the netlists are linked alone, and each mode's
+# SDC is read on the netlist, where a name that matches nothing fails.
+$(VIEWS)/rdoq_top.v: $(VIEWS)/rdoq.v scripts/model_wrapper.py
+	python3 scripts/model_wrapper.py $< --out $@
+
+$(VIEWS)/readback.txt: $(VIEWS)/rdoq.lef $(VIEWS)/rdoq.v $(VIEWS)/rdoq_physical.v $(VIEWS)/rdoq_top.v \
+		$(VIEWS)/rdoq_func.sdc $(VIEWS)/rdoq_shift.sdc scripts/readback_views.tcl scripts/readback_netlist.tcl
+	$(call view_session,scripts/readback_views.tcl,readback_abstract)
+	NETLIST=$(VIEWS)/rdoq.v SDC=$(VIEWS)/rdoq_func.sdc $(call view_session,scripts/readback_netlist.tcl,readback_func)
+	NETLIST=$(VIEWS)/rdoq.v SDC=$(VIEWS)/rdoq_shift.sdc $(call view_session,scripts/readback_netlist.tcl,readback_shift)
+	NETLIST=$(VIEWS)/rdoq_physical.v $(call view_session,scripts/readback_netlist.tcl,readback_physical)
+	grep -h -E "^(abstract|netlist|instances|logic|constraints)" $(foreach log,abstract func shift physical,$(VIEWS)/readback_$(log).log) > $@.part
+	test "$$(grep -h '^logic' $(VIEWS)/readback_func.log)" = "$$(grep -h '^logic' $(VIEWS)/readback_physical.log)"
+	mv $@.part $@
+
+# Each corner's SPEF is read on the final database for the flat block's port timing, and each model alone under a
+# top that holds one instance of it.
+$(VIEWS)/port_timing_flat_%.txt: $(VIEWS)/rdoq_%.spef $(SDC_VIEWS) scripts/flat_port_timing.tcl scripts/port_timing.tcl
+	CORNER=$* REPORT=$@.part $(call view_session,scripts/flat_port_timing.tcl,readback_spef_$*)
+	mv $@.part $@
+
+$(VIEWS)/port_timing_model_%.txt: $(VIEWS)/rdoq_%.lib $(VIEWS)/rdoq_top.v $(SDC_VIEWS) scripts/readback_liberty.tcl \
+		scripts/port_timing.tcl
+	LIBERTY=$< WRAPPER=$(VIEWS)/rdoq_top.v REPORT=$@.part sta -no_init -exit scripts/readback_liberty.tcl \
+		> $(VIEWS)/readback_$*.log 2>&1 || { cat $(VIEWS)/readback_$*.log; false; }
+	mv $@.part $@
+
+# The fast corner's model, read in place of the slow one, must fail the comparison with the slow flat block.
+views-fails: $(VIEWS)/rdoq_FF.lib $(VIEWS)/rdoq_top.v $(VIEWS)/port_timing_flat_SS.txt scripts/readback_liberty.tcl
+	LIBERTY=$(VIEWS)/rdoq_FF.lib WRAPPER=$(VIEWS)/rdoq_top.v REPORT=$(VIEWS)/port_timing_wrong_corner.txt \
+		sta -no_init -exit scripts/readback_liberty.tcl > $(VIEWS)/readback_wrong_corner.log 2>&1
+	! python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE_PS) --async-inputs $(ASYNC_INPUTS) \
+		--out $(VIEWS)/port_timing_wrong_corner_table.txt \
+		--corner SS $(VIEWS)/port_timing_flat_SS.txt $(VIEWS)/port_timing_wrong_corner.txt > $(VIEWS)/compare_wrong_corner.log
+	grep "^FAIL SS lvl_\* latest: model" $(VIEWS)/compare_wrong_corner.log
+	grep "^FAIL SS coef_\* setup: model" $(VIEWS)/compare_wrong_corner.log

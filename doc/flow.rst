@@ -384,6 +384,96 @@ and then extracts the parasitics with the platform's RC rules into
 the kit's cell layouts by name and keeps each cell an instance. The SRAM
 macros have no layout in the kit and stay as their LEF abstracts.
 
+Hand-off views
+--------------
+
+``make views`` writes the views for chip integration from the final database
+into ``build/rdoq/views/``. Every view is read back once, and the target
+fails when a readback fails or a timing model departs from the flat block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - read back by
+   * - ``rdoq.gds``
+     - ``final.gds``, copied
+     - not read here (sign-off's ``drc`` and ``lvs`` read ``final.gds``)
+   * - ``rdoq.lef``
+     - abstract from ``write_abstract_lef -bloat_occupied_layers``: signal
+       pins, ``VDD`` and ``VSS`` on M9, and obstructions over the whole
+       outline on every layer that the block uses
+     - OpenROAD, linked as one instance under ``rdoq_top.v``; every signal
+       pin must meet a port, and the supply pins and obstructions must be
+       there
+   * - ``rdoq.v``, ``rdoq_physical.v``
+     - the netlist without and with taps and fillers; the physical one also
+       has the supply connections
+     - OpenROAD, each linked alone; both must hold the same logic instances
+   * - ``rdoq_func.sdc``, ``rdoq_shift.sdc``
+     - each mode's constraints as sign-off reads them on the routed block,
+       written by ``write_sdc``
+     - OpenROAD, on ``rdoq.v``; a name that matches nothing fails
+   * - ``rdoq_SS.lib``, ``rdoq_TT.lib``, ``rdoq_FF.lib``
+     - timing model from ``write_timing_model``, one corner a session
+     - OpenSTA, compared with the flat block
+   * - ``rdoq_SS.spef``, ``rdoq_TT.spef``, ``rdoq_FF.spef``
+     - parasitics extracted in each corner's session
+     - OpenROAD, on the final database, for the flat block's port timing
+   * - ``timing_model.sdc``
+     - the constraints that the models are written and compared under
+     - both sides of the comparison
+
+The port delays in ``rdoq_func.sdc`` and ``rdoq_shift.sdc`` refer to a
+register clock pin near the mean arrival (``-reference_pin``), as the
+sign-off timing does, so these files serve only with the netlist and SPEF.
+
+Each corner's model is written in a session that has only that corner
+loaded, because with several corners loaded the fast model gets the slow
+corner's delays. Make derives ``timing_model.sdc`` from the functional
+constraints by dropping ``set_driving_cell``, which ``write_timing_model``
+would count into every arc, the clock port's included. The session reads it
+without the clock tree flag, so that the port delays count from the clock
+edge at the clock port. The model has no register pin that they could refer
+to. The kit has one set of extraction rules, so the three SPEF files carry the
+same RC, and at SS the extraction equals ``final.spef`` apart from its date.
+
+For the comparison, ``scripts/port_timing.tcl`` takes the worst figure of
+each group of ports that share a name up to the first underscore
+(``coef_*``, ``bins_*``, ``lvl_*``, ``apb_*``, ``scan_*``, ``rst_*``,
+``presetn``). Inputs give their setup and hold slack. Outputs give the
+clock-to-output time of the path with the least setup slack (latest) and of
+the one with the least hold slack (earliest). It runs on the flat block (final database
+and that corner's SPEF) and in OpenSTA on the model under ``rdoq_top.v``,
+both with ``timing_model.sdc``, first with its derates and then without
+them. ``scripts/compare_views.py`` writes the table to ``port_timing.txt``.
+It fails when a group is timed in one view only, or when a judged figure
+differs by more than ``VIEW_TOLERANCE_PS`` (5 ps) without derates.
+
+The model and the flat figures need sessions of their own. In one session,
+``write_timing_model`` after a timing report gave clock-to-output arcs about
+8 ps late at SS, and a report after ``write_timing_model`` read the outputs
+up to 17 ps early. Both look like the output load, which the model writer
+sets aside and puts back, being counted twice or not at all.
+
+The models leave out three things, which the table reports and the check
+does not judge:
+
+- A model pin has one clock-to-output arc, the latest, so the model's
+  earliest output time is its latest one. Hold at the top, timed on the
+  model, reads better than on the flat block by the table's difference.
+- ``write_timing_model`` sets the derates aside, so the models carry no OCV.
+  A top that applies ``set_timing_derate`` derates their clock-to-output arcs
+  but not their setup and hold arcs, so the inputs' slack reads better than
+  on the flat block by the table's derated difference.
+- ``rst_n`` and ``presetn`` are bounded by ``set_max_delay
+  -ignore_clock_latency``. The model turns that bound into a setup arc that
+  counts the clock latency.
+
+``make views-fails`` reads the FF model in place of the SS one, which the
+comparison with the flat block at SS must reject.
+
 Checks
 ------
 
@@ -433,6 +523,11 @@ checks of our own, each also on an input that it must reject:
        Icarus with every flop starting unknown, through an ID read, a table,
        a 4x4 unit and a descriptor error
      - a netlist in which the flop behind ``coef_ready`` holds its start value
+   * - ``views``
+     - every hand-off view read back, and each corner's timing model within
+       5 ps of the flat block's port timing without derates (setup and hold
+       at the inputs, latest clock-to-output time at the outputs)
+     - the FF model compared as the SS one
 
 ``make ci`` runs the sign-off checks ``lock``, ``design`` and ``bench``
 (``FUNCTION_CHECKS`` adds ``mutants`` once the testbench passes), the flow
