@@ -437,24 +437,24 @@ would count into every arc, the clock port's included. The session reads it
 without the clock tree flag, so that the port delays count from the clock
 edge at the clock port. The model has no register pin that they could refer
 to. The kit has one set of extraction rules, so the three SPEF files carry the
-same RC, and at SS the extraction equals ``final.spef`` apart from its date.
+same RC, and each equals ``final.spef`` apart from its date.
 
 For the comparison, ``scripts/port_timing.tcl`` takes the worst figure of
 each group of ports that share a name up to the first underscore
 (``coef_*``, ``bins_*``, ``lvl_*``, ``apb_*``, ``scan_*``, ``rst_*``,
 ``presetn``). Inputs give their setup and hold slack. Outputs give the
 clock-to-output time of the path with the least setup slack (latest) and of
-the one with the least hold slack (earliest). It runs on the flat block (final database
-and that corner's SPEF) and in OpenSTA on the model under ``rdoq_top.v``,
-both with ``timing_model.sdc``, first with its derates and then without
-them. ``scripts/compare_views.py`` writes the table to ``port_timing.txt``.
+the one with the least hold slack (earliest). It runs on the flat block
+(final database and that corner's SPEF) and in OpenSTA on the model under
+``rdoq_top.v``, both with ``timing_model.sdc``, first with its derates and
+then without them. ``scripts/compare_views.py`` writes the table to ``port_timing.txt``.
 It fails when a group is timed in one view only, or when a judged figure
 differs by more than ``VIEW_TOLERANCE_PS`` (5 ps) without derates.
 
 The model and the flat figures need sessions of their own. In one session,
-``write_timing_model`` after a timing report gave clock-to-output arcs about
-8 ps late at SS, and a report after ``write_timing_model`` read the outputs
-up to 17 ps early. Both look like the output load, which the model writer
+``write_timing_model`` after a timing report gave clock-to-output arcs 8 to
+13 ps late at SS, and a report after ``write_timing_model`` read the outputs
+up to 18 ps early. Both look like the output load, which the model writer
 sets aside and puts back, being counted twice or not at all.
 
 The models leave out three things, which the table reports and the check

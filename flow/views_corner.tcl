@@ -19,5 +19,5 @@ read_spef $views/rdoq_$corner.spef
 
 # TIMING MODEL
 # The model is written before anything else is timed. Written after a timing report, its clock-to-output arcs came
-# out about 8 ps late at SS, with the output load counted twice.
+# out 8 to 13 ps late at SS.
 write_timing_model -library_name rdoq_$corner -cell_name rdoq $views/rdoq_$corner.lib

@@ -91,3 +91,13 @@ something are beside this file.
      - 31,342 at 80% of the first pass
      - 33,183
      - "Routing"
+   * - hand-off views of the two-pass routed layout (5b8ad9b)
+     - 2
+     - hand-off views; timing models 6.7 ps off on ``scan_*`` (miss)
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - 33,183
+     - "Hand-off views"

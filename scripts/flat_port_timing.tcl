@@ -7,7 +7,7 @@ source flow/load.tcl
 set_propagated_clock [all_clocks]
 
 # The flat block is timed in a session of its own, because in the session that wrote the model the outputs read
-# about 17 ps early at SS, without their load.
+# up to 18 ps early at SS.
 read_spef $::env(VIEWS)/rdoq_$corner.spef
 
 source scripts/port_timing.tcl
