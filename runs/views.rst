@@ -203,6 +203,10 @@ Not checked
 
 - The GDS is a copy of ``final.gds`` and is not read back here. Sign-off's
   ``drc`` and ``lvs`` read the original.
+- The comparison takes the worst figure of each group, which can hide a
+  larger error on a single pin. In scratch sessions at SS without derates,
+  ``scan_out[1]`` read 507.2 ps on the model against 520.8 ps on the flat
+  block (13.6 ps early), while the group differs by 4.9 ps.
 - The models are compared at the constraints' 5 fF output load and without
   input drivers, at no other load or drive.
 - ``timing_model.sdc`` sets the macros' derates by cell, and OpenSTA reports
