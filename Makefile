@@ -239,3 +239,30 @@ xprop-sim-fails: $(GATE_NETLIST) $(GATE_SCRIPTS) tb/gate/xprop_tb.sv
 	$(call xprop_build,$(GATE_DIR)/xprop_held.v,$(GATE_DIR)/xprop_held)
 	! $(call xprop_run,$(GATE_DIR)/xprop_held,+cycles=100)
 	grep "^FAIL coef_ready unknown on " $(GATE_DIR)/xprop_held/xprop.log
+
+# MUTANT PROOFS
+# Survivors of the sign-off mutant check, proved equivalent by SBY (ABC's PDR, or k-induction on z3). Each proof also
+# runs once on a fault that it must find, which is what the fails task of each SBY file expects.
+.PHONY: proofs proofs-fails
+
+PROOFS = table_bank rate_mutant5 trellis_mutant5 sig_load traceback_mutant22
+PROOF_DIR = build/proofs
+PROOF_VARIANTS = mutant22 fault5 fault10 fault12 fault22
+
+$(PROOF_DIR)/%/.copied: tests/proofs/mutant_copy.py $(RTL_FILES)
+	python3 tests/proofs/mutant_copy.py $* $(PROOF_DIR)/$* $(if $(filter %22,$*),--rename _mutant22)
+	touch $@
+
+proofs proofs-fails: $(foreach variant,$(PROOF_VARIANTS),$(PROOF_DIR)/$(variant)/.copied)
+
+proofs:
+	cd tests/proofs && for proof in $(PROOFS); do \
+		sby -f -d ../../$(PROOF_DIR)/$${proof}_proof $${proof}.sby proof > ../../$(PROOF_DIR)/$${proof}_proof.log || exit 1; \
+		grep "DONE (PASS" ../../$(PROOF_DIR)/$${proof}_proof.log || exit 1; \
+	done
+
+proofs-fails:
+	cd tests/proofs && for proof in $(PROOFS); do \
+		sby -f -d ../../$(PROOF_DIR)/$${proof}_fails $${proof}.sby fails > ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
+		grep "engine_0: Status returned by engine: FAIL" ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
+	done

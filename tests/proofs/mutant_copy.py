@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+
+import argparse
+import pathlib
+import re
+import sys
+
+# Each variant: the files to copy, each with the text as written and the text
+# of the variant. A mutant's copies take renamed modules so that they can
+# stand next to the design as written. A fault replaces its file outright and
+# must make the matching proof fail.
+VARIANTS = {
+    "mutant22": {
+        "rtl/rdoq_traceback.sv": [(
+            "words_left <= {start_groups, 1'b0};",
+            "words_left <= {start_groups, 1'b0} | 8'h40;",
+        )],
+    },
+
+    # faults for the proofs' own failing runs
+    "fault10": {
+        "rtl/rdoq_table_load.sv": [(
+            "frame_bank <= ~bank_free[0];",
+            "frame_bank <= bank_free[0];",
+        )],
+    },
+    "fault5": {
+        "rtl/rdoq_rate.sv": [(
+            "step_unit_start <= tag_valid[8] & tag_unit_start[8];",
+            "step_unit_start <= tag_valid[8] & tag_unit_start[7];",
+        )],
+        "rtl/rdoq_trellis.sv": [(
+            "assign zero_pred = step_boundary ? 33'd0 : start_metric[4 * x];",
+            "assign zero_pred = start_metric[4 * x];",
+        )],
+    },
+    "fault12": {
+        "rtl/rdoq_rate.sv": [(
+            "(word[2] ? ~cost_owed & (cost_gap == 2'd0) : ~sig_owed);",
+            "(word[2] ? ~cost_owed & (cost_gap == 2'd0) : 1'b1);",
+        )],
+    },
+    "fault22": {
+        "rtl/rdoq_traceback.sv": [(
+            "words_left <= {start_groups, 1'b0};",
+            "words_left <= {start_groups, 1'b0} - 8'd1;",
+        )],
+    },
+}
+
+RENAMED = ["rdoq_traceback"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("variant", choices=sorted(VARIANTS))
+    parser.add_argument("folder")
+    parser.add_argument("--rename", metavar="SUFFIX", help="rename the copied modules with this suffix")
+    parser.add_argument("--root", default=".")
+    arguments = parser.parse_args()
+
+    files = VARIANTS[arguments.variant]
+    copied = [pathlib.Path(path).stem for path in files]
+    folder = pathlib.Path(arguments.folder)
+    folder.mkdir(parents=True, exist_ok=True)
+
+    for path, changes in files.items():
+        text = (pathlib.Path(arguments.root) / path).read_text()
+
+        # Each change must land exactly once, or the proof would run on the wrong design.
+        for original, changed in changes:
+            found = text.count(original)
+            if found != 1:
+                sys.exit(f"{path}: expected the text once, found it {found} times:\n{original}")
+            text = text.replace(original, changed)
+
+        name = pathlib.Path(path).stem
+        if arguments.rename:
+            for module in RENAMED:
+                if module in copied:
+                    text = re.sub(rf"\b{module}\b", module + arguments.rename, text)
+            name += arguments.rename
+        (folder / (name + ".sv")).write_text(text)
+
+
+if __name__ == "__main__":
+    main()
