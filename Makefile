@@ -264,5 +264,5 @@ proofs:
 proofs-fails:
 	cd tests/proofs && for proof in $(PROOFS); do \
 		sby -f -d ../../$(PROOF_DIR)/$${proof}_fails $${proof}.sby fails > ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
-		grep "engine_0: Status returned by engine: FAIL" ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
+		grep "DONE (FAIL, rc=0)" ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
 	done

@@ -22,8 +22,12 @@ Mutant survivors
 The sign-off mutant check (default draw, ``LANES = 2``) first left six of the
 30 general mutants and three of the 20 control mutants alive. We added near
 ties to the ``edge`` run, which caught one of them. The control bar (70 %) is
-met. The general bar (85 %) is not, because none of the five general survivors
-left can change an output in simulation.
+met. The general bar (85 %) is not, because five general mutants survive.
+Three of them are proved equivalent by our own proofs, a fourth is proved
+equivalent outside reset only, and the fifth reads outside its vector, which
+no bench in Verilator can see. The sign-off check's own proofs stop after
+20 s of CPU time and closed on none of the five, and it does not take ours,
+so it still counts all five as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -51,22 +55,22 @@ left can change an output in simulation.
    * - 2
      - ``rdoq_rate``, lane 0: bit 8 of the offset ``16 * tag_sig_index[4]``
        into ``sig_slot`` inverted
-     - not observable
+     - not observable in Verilator
    * - 5
      - ``rdoq_forward``, lane 1: ``header_unit_first[2]`` stuck at 1 on the
        path to ``feed_unit_start``
-     - masked
+     - proved equivalent
    * - 10
      - ``rdoq_table_load``: ``frame_bank`` loaded in every cycle except the
        table's first beat
-     - equivalent
+     - proved equivalent
    * - 12
      - ``rdoq_rate``, lane 1: clock inverted at the gate of significance word
        2 of slot 0
-     - timing only
+     - proved outside reset
    * - 22
      - ``rdoq_traceback``, lane 1 slot 0: bit 6 of ``words_left`` set at start
-     - masked
+     - proved equivalent
    * - 29
      - ``rdoq_rate``, lane 0: bit 3 of ``more_cost_8[3]`` inverted in the
        compare of G from ``(1, 3)`` against Z
@@ -93,34 +97,114 @@ with the model's own branch costs, with bit 3 of lambda times the G rate terms
 both clear and set on each side, and sends every unit twice so that both lanes
 take one.
 
-The reasons for the eight survivors that remain:
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
 
-- Mutant 2. The offset is at most 240, so bit 8 is a constant zero, and the
-  inverted bit moves the select outside the 256-bit vector. Yosys leaves that
-  result undefined, so the proof cannot close, but Verilator wraps the offset
-  modulo the vector width and reads the same word. No bench in this simulator
-  can see it.
-- Mutant 5. The stuck bit only raises ``step_unit_start`` on the first step
-  of a later group of a unit, and that step is always a boundary step. At a
-  boundary the trellis takes its predecessor metrics from ``metric`` and a
-  zero base for the new group, never from ``start_metric``, which is the only
-  user of ``step_unit_start``.
-- Mutant 10. Later beats take ``~bank_free[0]`` of the previous cycle instead
-  of the value at the table's first beat, and that value cannot change in
-  between. A table starts only with no loaded table and a free bank, so the
-  current bank stays current until the table ends and the other bank has
-  already drained. The mutant is equivalent for every input sequence, and the
-  proof ran out of time.
-- Mutant 12. The word then loads at the falling edge in the middle of the
-  read-data cycle, with the same read data, instead of at the next rising
-  edge. The copy into the significance registers that would see the
-  difference waits for the job's reads to finish, so no rising edge samples
-  the register in between. Only timing analysis can tell it apart.
-- Mutant 22. A larger count only allows one more survivor read after the
-  unit's last word, because ``active`` ends the walk at the last group. That
-  read lands within a few cycles, while the slot's next start waits for the
-  last group's classes to reach the ring, so it never lands on a new unit's
-  words.
+``make proofs`` runs the SBY proofs in ``tests/proofs`` and fails unless each
+ends in PASS. ``make proofs-fails`` runs each of them once on a known fault,
+which it must find. A mutant or a fault is applied to a copy of the RTL in
+``build/proofs`` by ``tests/proofs/mutant_copy.py``, which stops when its text
+is not found exactly once. Clock gates are modelled as a latch and an AND
+gate, and every proof runs with ``multiclock on``, so a gated flop loads only
+at an edge of its gated clock. Where two copies are compared, both start from
+zeros, as in the sign-off check's own proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 5 33 14 18
+
+   * - proof
+     - mutant
+     - claim
+     - engine, result
+     - fault it finds
+   * - ``table_bank``
+     - 10
+     - Every word that the loader writes carries the same bank whether
+       ``frame_bank`` loads as written or as the mutant loads it, in every
+       cycle after a reset, from any start state.
+     - abc pdr, PASS in 153 s
+     - ``frame_bank`` loaded with ``bank_free[0]`` not inverted
+   * - ``rate_mutant5``
+     - 5
+     - Two rate units, the second also given ``feed_unit_start`` at any
+       boundary feed, differ only in ``step_unit_start``, and only at a
+       boundary step.
+     - abc &scorr and pdr, PASS in 13 s
+     - unit start taken one tag stage early
+   * - ``trellis_mutant5``
+     - 5
+     - Two trellis copies, the second also given ``step_unit_start`` at any
+       boundary step, have the same outputs in every cycle.
+     - smtbmc z3, k-induction of depth 6, PASS in 4 min
+     - boundary adders fed from the start metric
+   * - ``traceback_mutant22``
+     - 22
+     - A slot's traceback and its mutant make the same classes, addresses and
+       done pulses, and every survivor read of the design as written is made
+       alike by the mutant.
+     - smtbmc z3, k-induction of depth 6, PASS in 1 s
+     - ``words_left`` one word short
+   * - ``sig_load``
+     - 12
+     - After reset, no significance word loads in a cycle in which its slot
+       copies the words, in the forward pass clocked through the lane's gate.
+     - abc pdr, PASS in 21 s
+     - ``block_ready`` set by reset, found by abc bmc3 within 20 steps
+
+The times are the wall-clock times of single SBY runs of each proof task, as
+``make proofs`` issues them, on two shared cores, with the RTL of commit
+``aca8826``. Every fault run ended in FAIL, as it must. Each fault run shows
+that its proof can fail, but not every assertion was seen to fail on its
+own. For ``sig_load`` we first tried a fault in which significance reads do
+not wait for the copy. Its counterexample is deep, and neither PDR in
+20 minutes nor a bounded search of 48 steps found it, so the fault run now
+uses a fault found at the first step after reset.
+
+What each proof takes as given, and what it leaves out:
+
+- Mutant 10. The lanes are cut out, so their unit-done reports are free. We
+  assume that a lane reports a unit done only for a unit that was bound to
+  that bank, so that no bank count goes below zero. ``frame_bank`` reaches
+  nothing but the bank bit of the skid buffer's words, which the proof
+  covers.
+- Mutant 5. The mutant's ``feed_unit_start`` equals the design's with
+  ``feed_boundary & (feed_buffer == 2)`` added, and ``step_unit_start`` feeds
+  only the trellis. Both facts were read from ``rdoq_forward``, not proved.
+  The two proofs then cover the rate unit and the trellis. The trellis proof
+  also states that every register pair matches, except the five sums of
+  edges inside a group, which differ only after a boundary step, where they
+  are not used. This lets induction close.
+- Mutant 22. The lane is modelled, not included. We assume that a unit starts
+  only in a cycle after the previous one is done and holds 1, 4, 16 or 64
+  groups, and that the forward pass never writes the slot's survivor macro in
+  two cycles running, since a slot steps in every other cycle and writes a
+  word every eight steps. Each copy gets the same macro data when both read
+  one address in the same cycle, and free data otherwise. The mutant's extra
+  reads after the last word change the macro's enable and address pins only,
+  and the proof shows that they end before the next start. The miter states
+  the invariant that lets induction close: while a unit is walked, the
+  copies differ only in the count of words left, by 64, and in reads after
+  the last word.
+- Mutant 12. The proof also states why the claim holds, which lets the
+  engine close: a slot that has a switch in the tag stages before its copy,
+  or a block ready to switch, still owes the copy, and a slot that owes it
+  reads no significance word. During reset both clock gates of the significance path are
+  open, so the mutant's copy register leaves reset holding the macro's read
+  data of the last reset cycle instead of the cycle before. In the kit's
+  macro model both are unknown. The first unit of a slot copies the words
+  before its first coefficient needs them, and no output of the forward pass
+  is loaded from an idle slot, so we expect no output to change. This part
+  is argued, not proved, so mutant 12 stays open.
+- Mutant 2. The offset is 16 times a 4-bit index, so bit 8 is a constant
+  zero, and the mutant makes it a negative offset (the index times 16, less
+  256). Yosys leaves a select outside the vector unknown, so no equivalence
+  proof can close. Verilator reads the same word as without the mutant, which
+  we checked on a 256-bit vector for all 16 indices, so no bench can catch
+  it either.
+
+The reasons for the three control survivors:
+
 - Mutant 103. The write register's clock gate opens only on ``write_load`` or
   during reset, so the register changes only while reset is asserted.
   ``table_write_valid`` is low after reset, and the next ``write_load``

@@ -36,8 +36,8 @@ VARIANTS = {
     },
     "fault12": {
         "rtl/rdoq_rate.sv": [(
-            "(word[2] ? ~cost_owed & (cost_gap == 2'd0) : ~sig_owed);",
-            "(word[2] ? ~cost_owed & (cost_gap == 2'd0) : 1'b1);",
+            "        block_ready[s] <= 1'b0;\n      end else begin",
+            "        block_ready[s] <= 1'b1;\n      end else begin",
         )],
     },
     "fault22": {

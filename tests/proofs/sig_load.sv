@@ -3,18 +3,40 @@
 module sig_load_check (
   input logic       clk,
   input logic       reset,
+  input logic       read_turn,
+  input logic       table_read,
   input logic       read_pending,
   input logic       read_slot,
   input logic [6:0] table_address,
-  input logic [1:0] sig_copy
+  input logic [1:0] sig_copy,
+  input logic [1:0] sig_owed,
+  input logic [1:0] block_ready,
+  input logic [8:1] tag_valid,
+  input logic [6:1] tag_switch,
+  input logic [8:1] tag_slot
 );
 
   logic armed = 1'b0;                  // a reset edge has been seen
 
   always_ff @(posedge clk) begin
     armed <= armed | reset;
-    if (armed && !reset && read_pending && !table_address[2]) begin
-      assert (!sig_copy[read_slot]);
+  end
+
+  always_comb begin
+    if (armed && !reset) begin
+      if (read_pending && !table_address[2]) assert (!sig_copy[read_slot]);
+
+      // A switch in the tag stages before the copy, or a block ready to
+      // switch, means that the slot still owes its copy, and a slot that owes
+      // it reads no significance word.
+      for (int s = 0; s < 2; s++) begin
+        if (block_ready[s]) assert (sig_owed[s]);
+      end
+      for (int k = 1; k <= 3; k++) begin
+        if (tag_valid[k] && tag_switch[k]) assert (sig_owed[tag_slot[k]]);
+      end
+      if (table_read) assert (!read_turn);
+      if ((table_read || read_pending) && !table_address[2]) assert (!sig_owed[read_slot]);
     end
   end
 
@@ -23,10 +45,17 @@ endmodule
 bind rdoq_rate sig_load_check u_sig_load_check (
   .clk           (clk),
   .reset         (reset),
+  .read_turn     (read_turn),
+  .table_read    (table_read),
   .read_pending  (read_pending),
   .read_slot     (read_slot),
   .table_address (table_address),
-  .sig_copy      (sig_copy)
+  .sig_copy      (sig_copy),
+  .sig_owed      ({g_sequencer[1].sig_owed, g_sequencer[0].sig_owed}),
+  .block_ready   (block_ready),
+  .tag_valid     (tag_valid),
+  .tag_switch    (tag_switch),
+  .tag_slot      (tag_slot)
 );
 
 // The forward pass clocked as the lane clocks it: its clock is the free clock
