@@ -27,7 +27,10 @@ Three of them are proved equivalent by our own proofs, a fourth is proved
 equivalent outside reset only, and the fifth reads outside its vector, which
 no bench in Verilator can see. The sign-off check's own proofs stop after
 20 s of CPU time and closed on none of the five, and it does not take ours,
-so it still counts all five as survivors.
+so it still counts all five as survivors. The last run, ``signoff run signoff/rdoq.toml --only
+lock,design,bench,coverage,mutants`` at commit ``08c7108`` (bench and RTL as
+in ``aca8826``), passed lock, design, bench and coverage and left mutants
+open at 25 of 30 and 17 of 20, with the same five general survivors.
 
 .. list-table::
    :header-rows: 1
@@ -123,38 +126,39 @@ zeros, as in the sign-off check's own proofs.
      - Every word that the loader writes carries the same bank whether
        ``frame_bank`` loads as written or as the mutant loads it, in every
        cycle after a reset, from any start state.
-     - abc pdr, PASS in 153 s
+     - abc pdr, PASS in 271 s
      - ``frame_bank`` loaded with ``bank_free[0]`` not inverted
    * - ``rate_mutant5``
      - 5
      - Two rate units, the second also given ``feed_unit_start`` at any
        boundary feed, differ only in ``step_unit_start``, and only at a
        boundary step.
-     - abc &scorr and pdr, PASS in 13 s
+     - abc &scorr and pdr, PASS in 15 s
      - unit start taken one tag stage early
    * - ``trellis_mutant5``
      - 5
      - Two trellis copies, the second also given ``step_unit_start`` at any
        boundary step, have the same outputs in every cycle.
-     - smtbmc z3, k-induction of depth 6, PASS in 4 min
+     - smtbmc z3, k-induction of depth 6, PASS in 200 s
      - boundary adders fed from the start metric
    * - ``traceback_mutant22``
      - 22
      - A slot's traceback and its mutant make the same classes, addresses and
        done pulses, and every survivor read of the design as written is made
        alike by the mutant.
-     - smtbmc z3, k-induction of depth 6, PASS in 1 s
+     - smtbmc z3, k-induction of depth 6, PASS in under 1 s
      - ``words_left`` one word short
    * - ``sig_load``
      - 12
      - After reset, no significance word loads in a cycle in which its slot
        copies the words, in the forward pass clocked through the lane's gate.
-     - abc pdr, PASS in 21 s
+     - abc pdr, PASS in 23 s
      - ``block_ready`` set by reset, found by abc bmc3 within 20 steps
 
-The times are the wall-clock times of single SBY runs of each proof task, as
-``make proofs`` issues them, on two shared cores, with the RTL of commit
-``aca8826``. Every fault run ended in FAIL, as it must. Each fault run shows
+The times are SBY's wall-clock times from one ``make proofs`` run at commit
+``9e1c01f`` (RTL as in ``aca8826``), on two shared cores. The whole target
+took 8.5 minutes. ``make proofs-fails`` took 24 s, and every fault run ended
+in FAIL, as it must. Each fault run shows
 that its proof can fail, but not every assertion was seen to fail on its
 own. For ``sig_load`` we first tried a fault in which significance reads do
 not wait for the copy. Its counterexample is deep, and neither PDR in
