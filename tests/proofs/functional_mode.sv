@@ -1,4 +1,4 @@
-// Functional mode for every proof: no scan shift and no test mode.
+// Functional mode at the top: no scan shift and no test mode.
 module functional_mode (
   input logic test_mode,
   input logic scan_en
