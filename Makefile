@@ -334,3 +334,30 @@ views-fails: $(VIEWS)/rdoq_FF.lib $(VIEWS)/rdoq_top.v $(VIEWS)/port_timing_flat_
 		--corner SS $(VIEWS)/port_timing_flat_SS.txt $(VIEWS)/port_timing_wrong_corner.txt > $(VIEWS)/compare_wrong_corner.log
 	grep "^FAIL SS lvl_\* latest: model" $(VIEWS)/compare_wrong_corner.log
 	grep "^FAIL SS coef_\* setup: model" $(VIEWS)/compare_wrong_corner.log
+
+# MUTANT PROOFS
+# Survivors of the sign-off mutant check, proved equivalent by SBY (ABC's PDR, or k-induction on z3). Each proof also
+# runs once on a fault that it must find, which is what the fails task of each SBY file expects.
+.PHONY: proofs proofs-fails
+
+PROOFS = table_bank rate_mutant5 trellis_mutant5 sig_load traceback_mutant22
+PROOF_DIR = build/proofs
+PROOF_VARIANTS = mutant22 fault5 fault10 fault12 fault22
+
+$(PROOF_DIR)/%/.copied: tests/proofs/mutant_copy.py $(RTL_FILES)
+	python3 tests/proofs/mutant_copy.py $* $(PROOF_DIR)/$* $(if $(filter %22,$*),--rename _mutant22)
+	touch $@
+
+proofs proofs-fails: $(foreach variant,$(PROOF_VARIANTS),$(PROOF_DIR)/$(variant)/.copied)
+
+proofs:
+	cd tests/proofs && for proof in $(PROOFS); do \
+		sby -f -d ../../$(PROOF_DIR)/$${proof}_proof $${proof}.sby proof > ../../$(PROOF_DIR)/$${proof}_proof.log || exit 1; \
+		grep "DONE (PASS" ../../$(PROOF_DIR)/$${proof}_proof.log || exit 1; \
+	done
+
+proofs-fails:
+	cd tests/proofs && for proof in $(PROOFS); do \
+		sby -f -d ../../$(PROOF_DIR)/$${proof}_fails $${proof}.sby fails > ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
+		grep "DONE (FAIL, rc=0)" ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
+	done
