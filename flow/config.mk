@@ -150,11 +150,13 @@ export MACRO_CLOCK_BUFFER MACRO_CLOCK_EARLY MACRO_BUFFER_DELAY MACRO_CLOCK_PS_PE
 
 # DETAILED ROUTE
 # The router stops after its pass numbered DETAIL_ROUTE_PASSES, counting from 0, or earlier once no violation is
-# left. With 8 threads the first layout's route peaked at 47.8 GB, so swap is added up to DETAIL_ROUTE_MEMORY_GB.
-DETAIL_ROUTE_PASSES = 24
+# left. A pass of the second layout took about 40 minutes with 8 threads, so this revision routes one pass here and
+# one in the ECO stage, and the violations left stand as misses. With 8 threads the first layout's route peaked at
+# 47.8 GB, so swap is added up to DETAIL_ROUTE_MEMORY_GB.
+DETAIL_ROUTE_PASSES = 0
 DETAIL_ROUTE_MEMORY_GB = 64
 SWAP_FILE = /var/cache/rdoq/swapfile
-ECO_ROUTE_PASSES = 8
+ECO_ROUTE_PASSES = 0
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 10
 export ECO_ROUTE_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN
