@@ -101,3 +101,43 @@ something are beside this file.
      - not run
      - 33,183
      - "Hand-off views"
+   * - second floorplan (logic strips, M5 at 10.8 um), placement
+     - 2
+     - detailed placement
+     - -15.4
+     - -310
+     - not run
+     - not run
+     - not run
+     - 28,725 (placed)
+     - "Second floorplan: logic strips in the macro band"
+   * - same, clock tree trials A, B, C, F, G (scratch, stopped after the tree)
+     - 2
+     - clock tree
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - not taken
+     - "Clock tree structure", section "Second layout"
+   * - same, clock tree with hold buffers freed, global route
+     - 2
+     - global route
+     - +3.08
+     - 0
+     - -24.3 (FF)
+     - 0
+     - not run
+     - 33,833
+     - "Second floorplan: logic strips in the macro band"
+   * - same, detailed route to 24 passes
+     - 2
+     - detailed route, stopped at 50% of the first pass (40 minutes a pass)
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - 6,237 at 50% of the first pass (11,970 in the first layout)
+     - 33,833
+     - "Second floorplan: logic strips in the macro band"
