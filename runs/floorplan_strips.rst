@@ -114,3 +114,35 @@ Usage counts against the capacity left after the adjustment, so the two
 columns' percentages are not the same measure. Demand on M2 fell by 29%
 and moved to M4 and M6. M7 stays almost empty, because the global router
 takes the lowest layers that have room.
+
+Detailed route, first pass
+--------------------------
+
+``make THREADS=8 detail-route`` on the second layout's global route, one pass
+(``DETAIL_ROUTE_PASSES = 0``). A first attempt at up to 24 passes was stopped
+at 50% of its first pass, once the pass rate showed that the passes would not
+fit the time left (about 60 minutes a pass, against 33 for the first layout).
+
+.. code-block:: text
+
+   first layout   Number of violations = 54950   33 min   peak 47.8 GB
+   second layout  Number of violations = 34333   63 min   peak 45.8 GB
+
+   Viol/Layer     M2     M3     M4    M5    M6
+   eolKeepOut  10089    761    701    54    30
+   Recheck      7466   5173   1322   236    50
+   Short        1839    402    391   162   120
+   EOL          1457    199    165    11     8
+   Metal Sp.     681   1191    620   194    49
+
+The violations fell by 38%, and those on M3 by more than half (M3 carried
+about 16,000 in the first layout). Of the 28,425 markers in the router's
+report, 22,566 lie in the logic area and 5,857 in the band's strips, spread
+evenly over the columns (3,600 to 4,700 a column below the band), so no
+region stands out as congested. Most are end-of-line keep-out markers on M2,
+at the cells' pin access, which lower density alone did not cure. The pass
+took longer than the first layout's, with more wire on M4 and M6 (237,757 and
+124,887 um against M2's 163,521 um). M7 carries 6,336 um.
+
+Not done in this revision: a second and further passes in the route stage,
+and a look at the M2 end-of-line markers by cell type.
