@@ -10,52 +10,49 @@ lanes (each running two interleaved units) and eight SRAM macros.
 
 ![routed layout](doc/figures/routed.png)
 
-The design is **not signed off**. This revision carries the RTL freeze, a
-routed full-size layout with its GDS (the detailed router stopped after two
-passes, with violations left), and the first whole sign-off run on it, whose
-misses stand in `signoff/pending`.
+The design is **not signed off**. This revision carries a second layout of
+the frozen RTL: a floorplan with logic strips in the macro band, a grid with
+M5 straps at the pitch that the drop budget allows, clock gates swapped to
+SLVT and cloned to one leaf cluster each, hold repair with the kit's hold
+buffers, and an ECO stage on the routed database. The detailed router runs
+one pass in the route stage and one in the ECO stage, so the layout still
+has router violations. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at this revision. The die outline that the 54% starting
+The RTL is frozen at commit 4359f05. The die outline that the 54% starting
 utilization gave is **298.512 x 186.570 um, 55,693 um2** (`make floorplan`,
-`outline.txt`). From here an RTL change needs a reason from a report, a
-review or a failing test.
+`outline.txt`), and the locked limits hold it as a goal. From here an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the flow at commit 5b8ad9b on the RTL of 4359f05, each from
-the run that the row names. Sign-off figures are from `signoff run
-signoff/rdoq.toml --record` on `final.odb` and `final.gds` (the routed layout
-above). The runs table and the records of the runs are in `runs/`.
+The first layout's figures are from the whole sign-off run on the flow at
+commit 5b8ad9b (`signoff run signoff/rdoq.toml --record`, record "Whole
+sign-off run"). The second layout's are from the flow at commit 4321fbc,
+stage by stage, each from the report that the row names; its sign-off run
+is in the record "Second layout sign-off run" once it has finished.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| lane throughput, peak workload | at least 0.99 | 1.0031 | sign-off `bench` |
-| mixed stream throughput | at least 0.99 | 0.5458 (miss) | same |
-| setup, core clock at SS 0.63 V 100 C | 1.122 ns | -48.3 ps, 76 endpoints (miss) | sign-off `slack` |
-| hold at SS, TT, FF | no negative slack | -17.8, -28.3, -31.8 ps, mostly scan inputs (miss) | same |
-| insertion delay at SS | at most 350 ps | 380.6 ps latest, 352.0 ps mean (miss) | `make check-clock`, `final.spef` |
-| skew at SS | at most 80 ps | 86.0 ps with the macros, 64.5 ps registers alone (miss) | same |
-| insertion delay, skew at TT and FF | at most 350 and 80 ps | 298.1 / 66.8 ps, 255.4 / 59.2 ps | same |
-| macro clocks | about 35 ps ahead (plan) | 26 to 46 ps ahead at the clock tree | `make cts`, `cts_macro_clocks.txt` |
-| SLVT share | at most 32% of cells | 19.33% of 143,128 logic cells | `make check-slvt` |
-| starting utilization | 54% | 54% | `make check-floorplan` |
-| static IR drop | at most 2.4% per rail at the workload's power | floorplan estimate 1.10% VDD, 1.19% VSS | `make ir-floorplan` |
-| cells | planned 52,000 (1.5 times the lock's 104,000 at most) | 121,466 synthesized | `make synth`, sign-off `size` |
-| global route overflow | none | 0 | `make global-route` |
-| DRC, LVS | clean | M4/M5 spacing markers; 363 shorts (miss) | sign-off `drc`, `lvs` |
-| slew | 320 ps | 598 pins over at SS, worst 475 ps (miss) | sign-off `electrical` |
-| equivalence, RTL, gate-level runs, crossings, power | pass | pass | sign-off `equiv`, `rtl`, `gatesim`, `crossings`, `power` |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20 | sign-off `mutants` |
-| coverage | 90% lines and branches | pass | sign-off `coverage` |
-| four-state reset run | no control output unknown | pass | `make xprop-sim` on `final.v` |
-| scan shift | every chain | 12 of 12 | `make scan-sim` on `final.v` |
+| target | specification | first layout | second layout | run (second layout) |
+|---|---|---|---|---|
+| lane throughput, peak workload | at least 0.99 | 1.0031 | 1.0031 (same RTL) | sign-off `bench` |
+| mixed stream throughput | at least 0.99 | 0.5458 (miss) | 0.5458 (miss), best trial 0.9451 | record "Mixed-stream throughput" |
+| setup at SS 0.63 V 100 C | 1.122 ns | -48.3 ps (miss) | +3.08 ps at global route, -39.7 ps extracted after one route pass, +5.1 ps estimated after the ECO repair | `global_route_timing.txt`, `eco_timing.txt` |
+| hold at SS, TT, FF | no negative slack | -17.8, -28.3, -31.8 ps (miss) | -24.3 ps at global route, -20.5 ps extracted, +10.0 ps estimated after the ECO repair | same |
+| insertion delay at SS | at most 350 ps | 380.6 ps (miss) | mean 349.0 ps, latest 382.6 ps at the tree (miss) | record "Clock tree structure" |
+| skew at SS | at most 80 ps | 86.0 ps (miss) | register spread 75.6 ps at the tree | same |
+| router violations after the first pass | none at the end | 54,950 | 34,333 | record "Second floorplan" |
+| global route overflow | none | 0 | 0 | `global_route.log` |
+| placed density, logic area | about the 54% average | 61 to 68% | 47 to 55% | `scripts/region_density.tcl` |
+| static IR drop, floorplan estimate | at most 2.4% per rail at the workload | 1.10% VDD, 1.19% VSS (sign-off 0.90%, 1.02%) | 1.80% VDD, 1.69% VSS with M5 at 10.8 um | `make ir-floorplan` |
+| SLVT share | at most 32% of cells | 19.33% | 19.9% at placement | `make check-floorplan` |
+| starting utilization, outline | 54%, 55,694 um2 at most | 53.9%, 55,693 um2 | same | `make check-floorplan` |
+| cells | 156,000 at most | 121,466 synthesized | same netlist | `make synth` |
+| mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20 | same, and three survivors proved equivalent | sign-off `mutants`, `make proofs` |
+| scan shift, four-state run | every chain; no unknown control output | 12 of 12; pass | not run yet | `make scan-sim`, `make xprop-sim` |
 
-That run also passed `ir`, `macros`, `sdc`, `constrained` and `exceptions`,
-and failed `clocks` on the clock-pin slew of 4 pins at TT (85 ps against
-60 ps). `routing` failed on the router's markers. `runs/signoff.rst` lists every
-check and the run's verdict.
+
+The runs table and the records of the runs are in `runs/`.
 
 ## What is here
 
@@ -94,24 +91,29 @@ target check (and its run on a wrong settings file, which must fail), and
 It builds everything from a clean checkout to the GDS, runs `signoff run
 signoff/rdoq.toml` in full, and then the project's own checks: the floorplan
 and scan targets, insertion delay and skew at each corner, the SLVT share,
-a scan shift through every chain and a four-state run from reset, each also
-on an input that it must reject (flow notes, section "Checks").
+a scan shift through every chain, a four-state run from reset and the
+hand-off views (`make views`), each also on an input that it must reject
+(flow notes, section "Checks"). Before detailed routing it adds a swap file
+under `/var/cache/rdoq` where memory and swap together are below 64 GB,
+which needs root (`scripts/swap.sh`). `make proofs` runs the mutant
+survivors' equivalence proofs, outside CI.
 
 ## Open items
 
-- Detailed routing stops after two passes (`DETAIL_ROUTE_PASSES`), because a
-  pass takes 20 to 48 minutes and up to 47 GB here; about 30,000 router
-  violations remain, which give the DRC markers and LVS shorts.
-- Setup misses by 48 ps and hold by up to 32 ps at FF; the hold ECO stage
-  (`flow/eco_hold.tcl`) is written and not run.
-- Slew: the `scan_en` inputs of the clock-gate clones were added after the
-  `scan_en` tree was built.
-- Insertion delay (381 ps) and skew with the early macro clocks (86 ps) at
-  SS (record "Clock tree structure").
-- The mutant check misses its bar by one mutant (verification notes,
-  section "Mutant survivors").
-- Mixed streams run at about half the peak rate (review item DR-12, record
-  "Mixed-stream throughput"). Full rate needs RAM for the side entries that
-  the eight macros do not have.
+- Detailed routing: one pass takes about an hour here with eight threads
+  and 46 GB, so this revision routes one pass in the route stage and one in
+  the ECO stage, and router violations remain (DRC markers and LVS shorts).
+  Most are end-of-line markers on M2 at the cells' pin access.
+- Insertion delay at SS is about 30 ps over 350 ps, and the skew leaves
+  little margin. Five tree variants were tried (record "Clock tree
+  structure"); an own H-tree over the gates was not.
+- Mixed streams reach 0.5458 of full rate; three designs were tried and the
+  best reached 0.9451, limited by one traceback engine a slot (record
+  "Mixed-stream throughput"). The RTL is unchanged.
+- The mutant check stays one under its bar. Three survivors are proved
+  equivalent, one only outside reset, and one reads out of range and cannot
+  be caught or proved (verification notes, section "Mutant survivors").
+- The views' timing models read the `scan_*` outputs 5.6 ps (TT) and
+  6.7 ps (FF) early against the flat block (record "Hand-off views").
 - The design has two lanes and eight macros instead of three and twelve
   (record "First synthesis and the number of lanes").
