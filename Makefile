@@ -90,7 +90,7 @@ $(OUT)/eco.odb: $(OUT)/detail_route.odb flow/eco.tcl
 	$(call stage,eco)
 	cat $(OUT)/eco_timing.txt
 
-$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/eco.odb flow/final.tcl
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/$(FINAL_INPUT).odb flow/final.tcl
 	$(call stage,final)
 	head -8 $(OUT)/final_timing.txt
 

@@ -436,6 +436,16 @@ margin inside an incremental global route. Placed cells are locked, so that
 only new and resized cells move. Every net of such a cell loses its wires, and
 the detailed router connects them again.
 
+On the second layout the ECO's repair took setup from -39.7 ps to +5.1 ps
+and hold from -20.5 ps to +10.0 ps on the extracted wires (estimated for the
+changed nets), with 265 cells added. Its detailed route then stopped 30
+minutes in with ``DRT-1231``: the data pin of
+``u_lane_gen[1].u_lane.g_traceback[1].u_traceback.survivor_address[5]`` had
+no access point, on a net that the ECO had not touched. The final stage
+therefore reads the routed database (``FINAL_INPUT = detail_route``) until
+the ECO also clears the wires of such nets, and the ECO's repair does not
+reach the final layout.
+
 The router has no layer range for single nets. Before detailed routing, the
 guides of the clock trunk (the pin buffer's net and the first level of the
 tree) are moved up, M4 to M6 and M5 to M7, with an M4 to M6 stack only where

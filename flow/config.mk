@@ -156,10 +156,14 @@ export MACRO_CLOCK_BUFFER MACRO_CLOCK_EARLY MACRO_BUFFER_DELAY MACRO_CLOCK_PS_PE
 DETAIL_ROUTE_PASSES = 0
 DETAIL_ROUTE_MEMORY_GB = 64
 SWAP_FILE = /var/cache/rdoq/swapfile
+# The ECO stage's detailed route stopped 30 minutes in on the second layout with DRT-1231, a data pin without an
+# access point on a net that the ECO had not touched, so the final stage reads the routed database until the ECO
+# also clears the wires of such nets. FINAL_INPUT = eco puts the stage back in.
+FINAL_INPUT = detail_route
 ECO_ROUTE_PASSES = 0
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 10
-export ECO_ROUTE_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export FINAL_INPUT ECO_ROUTE_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export DETAIL_ROUTE_PASSES
 
 # FILL

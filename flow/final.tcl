@@ -1,4 +1,4 @@
-set input $::env(OUT)/eco.odb
+set input $::env(OUT)/$::env(FINAL_INPUT).odb
 set tree_built 1
 source flow/load.tcl
 
