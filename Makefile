@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 export BUMP_MAP = $(OUT)/bumps.csv
 
 .PHONY: all synth floorplan bumps bump-picture pdn ir-floorplan place scan detail-place cts scan-hold global-route detail-route eco final
-.PHONY: congestion image image-routed
+.PHONY: congestion image image-routed worst-paths
 .PHONY: signoff check-floorplan check-floorplan-fails early function ci clean
 
 all: detail-place
@@ -105,6 +105,14 @@ image-routed: $(OUT)/final.odb flow/image_routed.tcl
 	QT_QPA_PLATFORM=offscreen $(call stage,image_routed)
 	convert $(OUT)/routed_large.png -resize 1000x -colors 64 $(ROUTED_IMAGE)
 	convert $(OUT)/clock_large.png -resize 1000x -colors 64 $(CLOCK_IMAGE)
+
+# WORST PATHS
+# The ten worst setup paths of each mode at SS on the final layout, one line a path with its stage count.
+worst-paths: $(OUT)/final.odb $(OUT)/final.spef scripts/worst_paths.tcl scripts/worst_paths.py
+	for mode in func shift; do \
+		MODE=$$mode COUNT=10 REPORT=$(OUT)/worst_$$mode.json $(OPENROAD) scripts/worst_paths.tcl > $(OUT)/worst_$$mode.log 2>&1 || exit 1; \
+		python3 scripts/worst_paths.py $(OUT)/worst_$$mode.json $$mode > $(OUT)/worst_$$mode.txt || exit 1; \
+	done
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks, each also on an input that it must
