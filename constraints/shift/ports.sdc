@@ -20,7 +20,7 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # CORE RESET INTO THE APB DOMAIN
-# In shift mode the core reset bypasses its synchronizer, so rst_n reaches the APB domain's copy of it directly. That
-# copy is taken by the first flop of a two-flop synchronizer (u_apb_regs.u_reset_sync), as the core's reset flops are
-# in functional mode, so the port's shift budget against clk does not apply to it.
-set_false_path -from [get_ports rst_n] -to [get_clocks pclk]
+# In shift mode the core reset bypasses its synchronizer, so rst_n reaches the APB domain's copy of it directly, at
+# the first flop of a two-flop synchronizer (u_apb_regs.u_reset_sync). The crossing keeps the functional mode's bound
+# of one core period, counted from the end of the port's 4,000 ps shift budget, which the arrival includes.
+set_max_delay 5122 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]

@@ -28,29 +28,35 @@ change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 The first layout's figures are from the whole sign-off run on the flow at
-commit 5b8ad9b (`signoff run signoff/rdoq.toml --record`, record "Whole
-sign-off run"). The second layout's are from the flow at commit 4321fbc,
-stage by stage, each from the report that the row names; its sign-off run
-is in the record "Second layout sign-off run" once it has finished.
+commit 5b8ad9b. The second layout's are from the whole sign-off run on the
+flow at commit 86edbde (`signoff run signoff/rdoq.toml --record -j 13` on
+`final.odb` and `final.gds`, record "Second layout sign-off run") and from
+the project's own checks on the same layout, each named in its row. The
+second layout had one detailed-route pass and no ECO.
 
 | target | specification | first layout | second layout | run (second layout) |
 |---|---|---|---|---|
-| lane throughput, peak workload | at least 0.99 | 1.0031 | 1.0031 (same RTL) | sign-off `bench` |
-| mixed stream throughput | at least 0.99 | 0.5458 (miss) | 0.5458 (miss), best trial 0.9451 | record "Mixed-stream throughput" |
-| setup at SS 0.63 V 100 C | 1.122 ns | -48.3 ps (miss) | +3.08 ps at global route, -39.7 ps extracted after one route pass, +5.1 ps estimated after the ECO repair | `global_route_timing.txt`, `eco_timing.txt` |
-| hold at SS, TT, FF | no negative slack | -17.8, -28.3, -31.8 ps (miss) | -24.3 ps at global route, -20.5 ps extracted, +10.0 ps estimated after the ECO repair | same |
-| insertion delay at SS | at most 350 ps | 380.6 ps (miss) | mean 349.0 ps, latest 382.6 ps at the tree (miss) | record "Clock tree structure" |
-| skew at SS | at most 80 ps | 86.0 ps (miss) | register spread 75.6 ps at the tree | same |
+| lane throughput, peak workload | at least 0.99 | 1.0031 | 1.0031 | sign-off `bench` |
+| mixed stream throughput | at least 0.99 | 0.5458 (miss) | 0.5458 (miss), best trial 0.9451 | sign-off `bench`, record "Mixed-stream throughput" |
+| setup at SS 0.63 V 100 C | 1.122 ns | -48.3 ps, 76 endpoints (miss) | -39.7 ps, 16 endpoints (miss) | sign-off `slack` |
+| hold at SS, TT, FF | no negative slack | -17.8, -28.3, -31.8 ps (miss) | pass, -8.5, -19.1 ps, 3 and 32 endpoints (miss) | same |
+| insertion delay at SS | at most 350 ps | 380.6 ps (miss) | 370.9 ps latest, 333.6 ps mean (miss) | `make check-clock` on `final.spef` |
+| skew at SS, macros included | at most 80 ps | 86.0 ps (miss) | 78.1 ps | same |
+| insertion delay, skew at TT and FF | at most 350 and 80 ps | 298.1 / 66.8, 255.4 / 59.2 ps | 295.0 / 68.3, 252.9 / 62.7 ps | same |
 | router violations after the first pass | none at the end | 54,950 | 34,333 | record "Second floorplan" |
-| global route overflow | none | 0 | 0 | `global_route.log` |
+| slew | 320 ps | 598 pins over (miss) | 350 pins over at SS, worst 468 ps on clock-gate SE pins (miss) | sign-off `electrical` |
+| DRC | no class beyond a stock block's | M4, M5 markers (miss) | M2 to M7 router markers, M9 strap width (miss) | sign-off `drc` |
 | placed density, logic area | about the 54% average | 61 to 68% | 47 to 55% | `scripts/region_density.tcl` |
-| static IR drop, floorplan estimate | at most 2.4% per rail at the workload | 1.10% VDD, 1.19% VSS (sign-off 0.90%, 1.02%) | 1.80% VDD, 1.69% VSS with M5 at 10.8 um | `make ir-floorplan` |
-| SLVT share | at most 32% of cells | 19.33% | 19.9% at placement | `make check-floorplan` |
+| static IR drop, floorplan estimate | at most 2.4% per rail at the workload | 1.10% VDD, 1.19% VSS | 1.80% VDD, 1.69% VSS with M5 at 10.8 um | `make ir-floorplan` |
+| SLVT share | at most 32% of cells | 19.33% | 20.71% of 141,875 logic cells | `make check-slvt` |
 | starting utilization, outline | 54%, 55,694 um2 at most | 53.9%, 55,693 um2 | same | `make check-floorplan` |
-| cells | 156,000 at most | 121,466 synthesized | same netlist | `make synth` |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20 | same, and three survivors proved equivalent | sign-off `mutants`, `make proofs` |
-| scan shift, four-state run | every chain; no unknown control output | 12 of 12; pass | not run yet | `make scan-sim`, `make xprop-sim` |
+| cells | 156,000 at most | 121,466 synthesized | same netlist | sign-off `size` |
+| mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20 | same, three survivors proved equivalent | sign-off `mutants`, `make proofs` |
+| equivalence, gate-level runs, crossings, coverage, power, grid | pass | pass | pass | sign-off `equiv`, `gatesim`, `crossings`, `coverage`, `power`, `grid` |
+| RTL against the netlist | pass | pass | 44 random-run differences on trellis registers (miss) | sign-off `rtl` |
+| scan shift, four-state run | every chain; no unknown control output | 12 of 12; pass | 12 of 12; pass | `make scan-sim`, `make xprop-sim` |
 
+SIGNOFF_REST
 
 The runs table and the records of the runs are in `runs/`.
 
