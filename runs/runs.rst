@@ -141,3 +141,13 @@ something are beside this file.
      - 6,237 at 50% of the first pass (11,970 in the first layout)
      - 33,833
      - "Second floorplan: logic strips in the macro band"
+   * - same, one detailed-route pass, ECO stopped (DRT-1231), final without ECO
+     - 2
+     - final, GDS, whole sign-off run
+     - -39.7
+     - -140
+     - -19.1 (FF)
+     - 0
+     - 34,333 router violations; 2,319 shorts at sign-off
+     - 21,711 (sign-off)
+     - "Second layout sign-off run"

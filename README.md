@@ -47,7 +47,7 @@ second layout had one detailed-route pass and no ECO.
 | slew | 320 ps | 598 pins over (miss) | 350 pins over at SS, worst 468 ps on clock-gate SE pins (miss) | sign-off `electrical` |
 | DRC | no class beyond a stock block's | M4, M5 markers (miss) | M2 to M7 router markers, M9 strap width (miss) | sign-off `drc` |
 | placed density, logic area | about the 54% average | 61 to 68% | 47 to 55% | `scripts/region_density.tcl` |
-| static IR drop, floorplan estimate | at most 2.4% per rail at the workload | 1.10% VDD, 1.19% VSS | 1.80% VDD, 1.69% VSS with M5 at 10.8 um | `make ir-floorplan` |
+| static IR drop at the workload (3% at 1.25 times) | at most 2.4% per rail | 0.90% VDD, 1.02% VSS | 1.70% VDD, 1.50% VSS (1.80%, 1.69% estimated at the floorplan) | sign-off `ir`, `make ir-floorplan` |
 | SLVT share | at most 32% of cells | 19.33% | 20.71% of 141,875 logic cells | `make check-slvt` |
 | starting utilization, outline | 54%, 55,694 um2 at most | 53.9%, 55,693 um2 | same | `make check-floorplan` |
 | cells | 156,000 at most | 121,466 synthesized | same netlist | sign-off `size` |
@@ -56,7 +56,13 @@ second layout had one detailed-route pass and no ECO.
 | RTL against the netlist | pass | pass | 44 random-run differences on trellis registers (miss) | sign-off `rtl` |
 | scan shift, four-state run | every chain; no unknown control output | 12 of 12; pass | 12 of 12; pass | `make scan-sim`, `make xprop-sim` |
 
-SIGNOFF_REST
+The run also passed `lock`, `design`, `size`, `structure`, `placement`,
+`macros`, `ir` (1.70% VDD, 1.50% VSS at the workload's power, against
+2.4%), `corners`, `parasitics`, `sdc` and `exceptions`, and failed
+`constrained` on the shift-mode crossing from `rst_n`, which the flow's SDC
+now bounds (not rerun on the layout). `routing` and `lvs` show 0 opens and
+2,319 router shorts, 1,782 LVS shorts. `runs/signoff_second.rst` has the
+worst paths and what went unchecked.
 
 The runs table and the records of the runs are in `runs/`.
 
@@ -106,13 +112,21 @@ survivors' equivalence proofs, outside CI.
 
 ## Open items
 
-- Detailed routing: one pass takes about an hour here with eight threads
-  and 46 GB, so this revision routes one pass in the route stage and one in
-  the ECO stage, and router violations remain (DRC markers and LVS shorts).
-  Most are end-of-line markers on M2 at the cells' pin access.
-- Insertion delay at SS is about 30 ps over 350 ps, and the skew leaves
-  little margin. Five tree variants were tried (record "Clock tree
-  structure"); an own H-tree over the gates was not.
+- Detailed routing: a pass takes about an hour here with eight threads
+  and 46 GB, so this revision routes one pass, and 34,333 router violations
+  remain (2,319 shorts at sign-off, most markers end-of-line keep-outs on M2
+  at the cells' pin access).
+- The ECO stage's detailed route stopped with `DRT-1231` on a net it had not
+  touched, so its setup and hold repair is not in the final layout, and
+  setup (-39.7 ps) and hold at TT and FF (-8.5, -19.1 ps) miss.
+- Insertion delay at SS is 370.9 ps against 350 ps. Five tree variants were
+  tried (record "Clock tree structure"); an own H-tree over the gates was not.
+- Slew: 350 pins over 320 ps at SS on the clock-gate clones' SE pins, and 14
+  clock pins over 60 ps at TT.
+- The grid's 8 um M9 straps break M9's 2 um maximum width (sign-off `drc`).
+- Sign-off `rtl` reports random-run differences on trellis registers, on a
+  synthesis netlist identical to the first layout's, where it passed; the
+  cause is not found.
 - Mixed streams reach 0.5458 of full rate; three designs were tried and the
   best reached 0.9451, limited by one traceback engine a slot (record
   "Mixed-stream throughput"). The RTL is unchanged.
@@ -120,6 +134,9 @@ survivors' equivalence proofs, outside CI.
   equivalent, one only outside reset, and one reads out of range and cannot
   be caught or proved (verification notes, section "Mutant survivors").
 - The views' timing models read the `scan_*` outputs 5.6 ps (TT) and
-  6.7 ps (FF) early against the flat block (record "Hand-off views").
+  6.7 ps (FF) early against the flat block (record "Hand-off views"). The
+  views have not been built from this revision's layout.
+- Release 1.0 is not made, since the block is not signed off and the
+  clean-checkout `make signoff` has not been run.
 - The design has two lanes and eight macros instead of three and twelve
   (record "First synthesis and the number of lanes").
