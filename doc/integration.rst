@@ -9,11 +9,11 @@ an APB3 port in their own clock domain. What the block does at its ports and
 registers is specified in the interface note (Cefalonia-RDOQ interface), and
 these notes give what the chip needs to place, clock, supply and test it.
 
-The block is not signed off. Figures below come from the routed layout of the
-flow at commit 5b8ad9b on the RTL of 4359f05, as recorded in the README and
-in the record "Whole sign-off run", unless a row names another run. The
-floorplan, grid and clock tree are being reworked, so positions and clock
-figures will change with the next routed layout.
+The block is not signed off. Pin positions below come from the first routed
+layout (flow at commit 5b8ad9b on the RTL of 4359f05), whose pin constraints
+the second layout keeps. Clock and drop figures come from the second layout
+(flow at 86edbde, record "Second layout sign-off run"), unless a row names
+another run.
 
 Outline and pins
 ----------------
@@ -99,24 +99,25 @@ at SS.
      - skew, all sinks
      - skew, registers alone
    * - SS
-     - 380.6 ps (miss)
-     - 352.0 ps
-     - 86.0 ps (miss)
-     - 64.5 ps
+     - 370.9 ps (miss)
+     - 333.6 ps
+     - 78.1 ps
+     - 78.1 ps
    * - TT
-     - 298.1 ps
-     -
-     - 66.8 ps
-     -
+     - 295.0 ps
+     - 261.9 ps
+     - 68.3 ps
+     - 65.4 ps
    * - FF
-     - 255.4 ps
-     -
-     - 59.2 ps
-     -
+     - 252.9 ps
+     - 222.6 ps
+     - 62.7 ps
+     - 58.3 ps
 
-The macro clock pins are taken off the tree and fed early, 26 to 46 ps ahead
-of the registers (``cts_macro_clocks.txt``), which is where the skew over all
-sinks comes from.
+The figures are from ``make check-clock`` on ``final.spef``. The macro clock
+pins are taken off the tree and fed about 20 ps ahead of the mean register
+arrival (0 to 30 ps at the tree, ``cts_macro_clocks.txt``), inside the
+registers' spread at SS.
 
 Port timing budgets
 -------------------
@@ -265,14 +266,22 @@ at integration.
      - VDD
      - VSS
      - run
-   * - routed layout, peak workload (86.3 mW)
+   * - second layout, peak workload (91.5 mW at TT)
+     - 1.70% (11.9 mV)
+     - 1.50% (10.5 mV)
+     - sign-off ``ir``, record "Second layout sign-off run"
+   * - same, scaled linearly to 1.25 times the power (not measured)
+     - 2.13%
+     - 1.87%
+     - from the row above
+   * - second layout's floorplan estimate (M5 at 10.8 um)
+     - 1.80%
+     - 1.69%
+     - ``make ir-floorplan``
+   * - first layout, peak workload (86.3 mW)
      - 0.90% (6.30 mV)
      - 1.02% (7.17 mV)
      - sign-off ``ir``, record "Whole sign-off run"
-   * - floorplan estimate (93.7 mW)
-     - 1.10% (7.68 mV)
-     - 1.19% (8.36 mV)
-     - ``make ir-floorplan``
 
 Percentages are of 0.70 V. The macros are counted at the specification's
 figures (4.0, 2.5 and 1.2 mW), so the macro share is an estimate.
@@ -309,7 +318,7 @@ Open items
 - 598 pins are over the 320 ps slew limit at SS, worst 475 ps, on the
   ``scan_en`` inputs of gate clones added after the ``scan_en`` tree was
   built. Four clock pins are at up to 85 ps against 60 ps at TT.
-- Insertion delay (380.6 ps) and skew over all sinks (86.0 ps) miss at SS.
+- Insertion delay at SS (370.9 ps) misses 350 ps.
 - The mutant check catches 25 of 30 general mutants against a bar of 26.
 - Mixed streams run at 0.55 coefficients per lane per cycle against the 0.99
   goal (review item DR-12).
