@@ -80,6 +80,10 @@ count cell outputs from the launching flop):
 Every setup miss is in lane 1's side store and its ring macro's write data.
 The flop suffixes (``$_DFF_P_`` and the like) are cut from the names.
 
+With the ``set_max_delay`` bound in the shift SDC, ``signoff run --only
+sdc,constrained,exceptions -j 4`` on the same layout passed all three
+(``constrained`` 19 of 19).
+
 What failed or went unchecked:
 
 - ``rtl`` found 44 differences from the RTL in its random runs, on the

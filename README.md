@@ -59,8 +59,9 @@ second layout had one detailed-route pass and no ECO.
 The run also passed `lock`, `design`, `size`, `structure`, `placement`,
 `macros`, `ir` (1.70% VDD, 1.50% VSS at the workload's power, against
 2.4%), `corners`, `parasitics`, `sdc` and `exceptions`, and failed
-`constrained` on the shift-mode crossing from `rst_n`, which the flow's SDC
-now bounds (not rerun on the layout). `routing` and `lvs` show 0 opens and
+`constrained` on the shift-mode crossing from `rst_n`. The SDC now bounds it,
+and `signoff run --only sdc,constrained,exceptions` on the same layout passes
+all three (19 of 19 for `constrained`). `routing` and `lvs` show 0 opens and
 2,319 router shorts, 1,782 LVS shorts. `runs/signoff_second.rst` has the
 worst paths and what went unchecked.
 
