@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 export BUMP_MAP = $(OUT)/bumps.csv
 
 .PHONY: all synth floorplan bumps bump-picture pdn ir-floorplan place scan detail-place cts scan-hold global-route detail-route eco final
-.PHONY: congestion image image-routed worst-paths
+.PHONY: congestion image image-routed worst-paths regrid
 .PHONY: signoff check-floorplan check-floorplan-fails early function ci clean
 
 all: detail-place
@@ -83,16 +83,39 @@ $(OUT)/global_route.odb: $(OUT)/scan_hold.odb flow/global_route.tcl
 
 # The detailed router needs more memory than some machines have, so swap is added first where it falls short.
 $(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/detail_route.tcl scripts/swap.sh
+	test -f $(ROUTE_MALLOC)
 	scripts/swap.sh $(DETAIL_ROUTE_MEMORY_GB) $(SWAP_FILE)
-	$(call stage,detail_route)
+	LD_PRELOAD=$(ROUTE_MALLOC) $(call stage,detail_route)
 
-$(OUT)/eco.odb: $(OUT)/detail_route.odb flow/eco.tcl
+$(OUT)/eco_place.odb: $(OUT)/detail_route.odb flow/eco.tcl
 	$(call stage,eco)
 	cat $(OUT)/eco_timing.txt
+
+# The ECO's route starts from a copy of the repaired database, which a DRT-1231 stop rewrites (exit 3) for the
+# next try.
+$(OUT)/eco.odb: $(OUT)/eco_place.odb flow/eco_route.tcl scripts/swap.sh
+	test -f $(ROUTE_MALLOC)
+	scripts/swap.sh $(DETAIL_ROUTE_MEMORY_GB) $(SWAP_FILE)
+	cp $(OUT)/eco_place.odb $(ECO_ROUTE_INPUT)
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD) flow/eco_route.tcl > $(OUT)/eco_route_$$try.log 2>&1; rc=$$?; \
+	  [ $$rc -eq 3 ] || break; \
+	done; \
+	[ $$rc -eq 0 ] || { tail -25 $(OUT)/eco_route_$$try.log; false; }
 
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/$(FINAL_INPUT).odb flow/final.tcl
 	$(call stage,final)
 	head -8 $(OUT)/final_timing.txt
+
+# REGRID
+# Carries the grid stage's bump mesh (M9, V8 and the bump pins, above the signal layers) into the final stage's input
+# in place, without placing and routing again: make regrid REGRID_OLD_PDN=<the grid stage's database that the input
+# was routed on>. scripts/regrid.sh checks that the result is the database that the whole flow gives. A clean build
+# needs no carry.
+regrid: $(OUT)/pdn.odb scripts/regrid.sh scripts/regrid.tcl scripts/grid_shapes.tcl
+	test -n "$(REGRID_OLD_PDN)"
+	OPENROAD="$(OPENROAD)" scripts/regrid.sh $(REGRID_OLD_PDN) $(OUT)/pdn.odb $(OUT)/$(FINAL_INPUT).odb \
+	  $(OUT)/$(FINAL_INPUT).odb $(OUT)/regrid
 
 $(OUT)/congestion.rpt: $(OUT)/detail_place.odb flow/congestion.tcl
 	$(call stage,congestion)

@@ -276,15 +276,17 @@ rail. The grid stage and the drop analysis read only this map.
      - mesh, pairs centred on every bump row and at eighths of the bump pitch
    * - M9
      - vertical
-     - 8.0
-     - 25
-     - mesh, pairs centred on every bump column and midway between
+     - 2.0
+     - 6.25
+     - mesh, pairs centred on every bump column and at eighths of the bump pitch
 
 Signals use M1 to M7, and M8 and M9 carry power only. A pair on M9 is centred
-on each bump column, so that every bump lands on a strap of its own net. The
-bump is a pin of that strap, 16 um long under the bump, and sign-off feeds the
-grid only there. M8 is at its maximum width of 2 um, so it takes more straps
-instead. The vias between M6 and M7 use a cut pitch of 0.078 um and
+on each bump column, and the 16 um bump pad covers two or three straps of
+each net. The bump is a pin with one box on each strap of its net under the
+pad, and sign-off feeds the grid only there. M8 and M9 are at the kit's
+maximum width of 2 um, so they take more straps instead. The second layout
+drew M9 in 8 um straps, two pairs a bump pitch, which broke that maximum
+(M9.W.5 in sign-off's ``drc``); eight 2 um pairs carry the same metal. The vias between M6 and M7 use a cut pitch of 0.078 um and
 those between M8 and M9 one of 0.114 um, within the kit's cut spacing.
 
 We sized the grid with a drop analysis at the floorplan (``make
@@ -328,7 +330,9 @@ band at the same 2.6 W/mm2. It gave, on the floorplan of this revision:
      - 2.60%
 
 We take M5 at 10.8 um and M6 at 5.4 um, which halves the via stacks and keeps
-the estimate 25% below the 2.4% limit. The estimate read 15% above sign-off's
+the estimate 25% below the 2.4% limit. The rows above were taken with the 8 um
+M9 straps; with the 2 um straps the same estimate reads 1.75% on VDD and
+1.67% on VSS. The estimate read 15% above sign-off's
 drop on the first routed layout (1.19% against 1.02% on VSS).
 
 Placement and scan

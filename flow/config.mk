@@ -91,9 +91,11 @@ M7_OFFSET = 2.0
 M8_WIDTH = 2.0
 M8_SPACING = 1.0
 M8_PAIRS_PER_BUMP = 8
-M9_WIDTH = 8.0
-M9_SPACING = 2.0
-M9_PAIRS_PER_BUMP = 2
+# M9 straps are held to the kit's 2 um maximum width (M9.W.5): eight 2 um pairs a bump pitch carry the same metal
+# as the second layout's two 8 um pairs, and a bump pad covers two or three straps of its net.
+M9_WIDTH = 2.0
+M9_SPACING = 1.0
+M9_PAIRS_PER_BUMP = 8
 
 export BUMP_PAD M5_WIDTH M5_SPACING M5_PITCH M5_OFFSET M6_WIDTH M6_SPACING M6_PITCH M6_OFFSET
 export M7_WIDTH M7_SPACING M7_PITCH M7_OFFSET M8_WIDTH M8_SPACING M8_PAIRS_PER_BUMP M9_WIDTH M9_SPACING M9_PAIRS_PER_BUMP
@@ -149,21 +151,34 @@ export CLOCK_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_
 export MACRO_CLOCK_BUFFER MACRO_CLOCK_EARLY MACRO_BUFFER_DELAY MACRO_CLOCK_PS_PER_UM MACRO_CLOCK_ROUNDS MACRO_CLOCK_TOLERANCE
 
 # DETAILED ROUTE
-# The router stops after its pass numbered DETAIL_ROUTE_PASSES, counting from 0, or earlier once no violation is
-# left. A pass of the second layout took about 40 minutes with 8 threads, so this revision routes one pass here and
-# one in the ECO stage, and the violations left stand as misses. With 8 threads the first layout's route peaked at
-# 47.8 GB, so swap is added up to DETAIL_ROUTE_MEMORY_GB.
+# The route stage runs the router's first pass (numbered 0), which routes every net; the ECO stage's route repairs
+# what that pass left. A pass of the second layout took about an hour with 8 threads and peaked at 45.8 GB, so swap
+# is added up to DETAIL_ROUTE_MEMORY_GB.
 DETAIL_ROUTE_PASSES = 0
 DETAIL_ROUTE_MEMORY_GB = 64
 SWAP_FILE = /var/cache/rdoq/swapfile
-# The ECO stage's detailed route stopped 30 minutes in on the second layout with DRT-1231, a data pin without an
-# access point on a net that the ECO had not touched, so the final stage reads the routed database until the ECO
-# also clears the wires of such nets. FINAL_INPUT = eco puts the stage back in.
-FINAL_INPUT = detail_route
-ECO_ROUTE_PASSES = 0
+# ECO
+# The ECO stage repairs setup, hold, the scan_en slew and the clock pins' slew on the extracted routed database;
+# its detailed route then runs from the repaired database until no violation is left, up to the pass numbered
+# ECO_ROUTE_PASSES (64 is the router's last). A DRT-1231 stop costs the named nets' wires and a new try, at most
+# ECO_ROUTE_TRIES. Clock pins are held to ECO_CLOCK_SLEW_PS at TT (sign-off's limit is 60 ps).
+FINAL_INPUT = eco
+ECO_ROUTE_PASSES = 64
+ECO_ROUTE_TRIES = 4
+ECO_ROUTE_INPUT = $(OUT)/eco_route_input.odb
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 10
-export FINAL_INPUT ECO_ROUTE_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_SLEW_MARGIN = 10
+ECO_CLOCK_SLEW_PS = 55
+ECO_CLOCK_MOVE_UM = 20
+ECO_CLOCK_BUFFERS = $(foreach size,4 8 12 16f 24,BUFx$(size)_ASAP7_75t_$(CLOCK_VT))
+export FINAL_INPUT ECO_ROUTE_PASSES ECO_ROUTE_TRIES ECO_ROUTE_INPUT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
+export ECO_CLOCK_SLEW_PS ECO_CLOCK_MOVE_UM ECO_CLOCK_BUFFERS
+
+# ROUTER MEMORY
+# The router's memory grew to 46 GB with glibc's allocator in the first pass of the second layout; the routing
+# stages run under jemalloc, which returns freed memory.
+ROUTE_MALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 export DETAIL_ROUTE_PASSES
 
 # FILL

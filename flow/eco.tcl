@@ -15,13 +15,29 @@ set report $::env(OUT)/eco_timing.txt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
 
-# REPAIR
-# Cells that are placed are locked, so that legalization moves only new and resized cells.
+# BEFORE
+# Every cell's master and place, and every signal net's pins, so that the reroute below takes exactly the nets whose
+# pins changed or moved. Only placed cells are locked; macros, taps and the pin buffers are fixed already.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
   }
 }
 set before [llength [$block getInsts]]
@@ -29,6 +45,70 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# CLOCK LEAVES
+# Sign-off holds every clock pin to ECO_CLOCK_SLEW_PS plus a margin at TT. A tree buffer whose sinks miss that
+# moves to the centre of its sinks when it stands more than ECO_CLOCK_MOVE_UM from it (the tree builder left a few
+# leaf buffers at their gate, far from the registers), and otherwise takes the next drive in ECO_CLOCK_BUFFERS.
+proc tt_slew {pin} {
+  set scenes [sta::find_scenes TT]
+  set worst 0
+  foreach vertex [[sta::get_port_pin_error pin $pin] vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+  }
+  return $worst
+}
+set drivers [dict create]
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} continue
+  if {[tt_slew $pin] <= $::env(ECO_CLOCK_SLEW_PS)} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+}
+set ladder $::env(ECO_CLOCK_BUFFERS)
+dict for {name sinks} $drivers {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set master [[$inst getMaster] getName]
+  set net [[$inst findITerm Y] getNet]
+  set x 0
+  set y 0
+  set n 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+      incr n
+    }
+  }
+  lassign [$inst getLocation] bx by
+  set x [expr {round($x / double($n))}]
+  set y [expr {round($y / double($n))}]
+  set distance [expr {(abs($x - $bx) + abs($y - $by)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > $::env(ECO_CLOCK_MOVE_UM)} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    puts "clock buffer $name ($master, [llength $sinks] sinks over the limit) moved [format %.1f $distance] um to its sinks"
+  } elseif {[set step [lsearch $ladder $master]] >= 0 && $step + 1 < [llength $ladder]} {
+    $inst setPlacementStatus PLACED
+    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+    puts "clock buffer $name ($master, [llength $sinks] sinks over the limit) resized to [lindex $ladder [expr {$step + 1}]]"
+  } else {
+    puts "clock buffer $name ($master, [llength $sinks] sinks over the limit) left: no larger buffer in the ladder"
+  }
+}
+
+# SCAN ENABLE
+# Both modes hold scan_en and test_mode by case analysis, which hides the slew on their nets (the gate clones' SE
+# pins), so the cases are taken off for the design repair and the constraints read again after it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay -clock clk 0 [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+read_constraints func
+
+# TIMING REPAIR
 repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_hold $::env(ECO_HOLD_MARGIN)
 
@@ -37,41 +117,61 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     lappend changed $inst
-  } elseif {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+  } elseif {[[$inst getMaster] getName] ne [dict get $masters $name] || [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus PLACED
     lappend changed $inst
   }
 }
 detailed_placement
-foreach name [dict keys $masters] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 
 # REROUTE
-# Every net of a new or resized cell loses its wires, and the router connects them again.
-set touched 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
+# A net loses its wires when its pins changed or one of its cells moved or changed master; the router connects it
+# again. Clock nets keep their non-default rule.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [$inst getLocation] ne [dict get $places $name]} {
+    if {$inst ni $changed} {
+      lappend changed $inst
+      incr moved
     }
   }
 }
-puts "[expr {[llength [$block getInsts]] - $before}] cells added, [llength $changed] new or resized, $touched nets to reroute"
+set dirty [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set dirty $name $net
+  }
+}
+set touched 0
+dict for {name net} $dirty {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "[expr {[llength [$block getInsts]] - $before}] cells added, [llength $changed] new, resized or moved by the repair,\
+  $moved more moved by legalization, [dict size $dirty] nets changed, $touched wires destroyed"
 global_route -end_incremental
 global_connect
-detailed_route \
-  -droute_end_iter $::env(ECO_ROUTE_PASSES) \
-  -output_drc $::env(OUT)/eco_drc.rpt \
-  -verbose 1
 
 estimate_parasitics -global_routing
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 
-write_db $::env(OUT)/eco.odb
+write_db $::env(OUT)/eco_place.odb

@@ -62,7 +62,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen -skip_trim
 
 # BUMP PINS
-# Each bump becomes a pin on the M9 strap of its net under the bump pad.
+# Each bump becomes a pin on the M9 straps of its net under the bump pad, one box a strap.
 set layer [[ord::get_db_tech] findLayer M9]
 set half_pad [expr {$::env(BUMP_PAD) / 2.0}]
 foreach bump $bumps {
@@ -74,24 +74,26 @@ foreach bump $bumps {
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
   }
-  set landing {}
+  set left [expr {round(($x - $half_pad) * $dbu)}]
+  set right [expr {round(($x + $half_pad) * $dbu)}]
+  set low [expr {round(($y - $half_pad) * $dbu)}]
+  set high [expr {round(($y + $half_pad) * $dbu)}]
+  set landings {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      if {[$box yMin] > $y * $dbu || [$box yMax] < $y * $dbu} continue
-      if {abs($centre - $x) < $bump_pitch / 4 && ($landing eq "" || abs($centre - $x) < abs([lindex $landing 0] - $x))} {
-        set landing [list $centre [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-      }
+      if {[$box xMax] <= $left || [$box xMin] >= $right || [$box yMin] > $y * $dbu || [$box yMax] < $y * $dbu} continue
+      lappend landings [list [expr {max([$box xMin], $left)}] [expr {max([$box yMin], $low)}] \
+        [expr {min([$box xMax], $right)}] [expr {min([$box yMax], $high)}]]
     }
   }
-  if {$landing eq ""} {
+  if {![llength $landings]} {
     utl::error FLW 20 "bump $name has no $net_name strap on M9 beneath it"
   }
-  set low [expr {max([lindex $landing 3], round(($y - $half_pad) * $dbu))}]
-  set high [expr {min([lindex $landing 4], round(($y + $half_pad) * $dbu))}]
   set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer [lindex $landing 1] $low [lindex $landing 2] $high
+  foreach landing $landings {
+    odb::dbBox_create $bpin $layer {*}$landing
+  }
   $bpin setPlacementStatus FIRM
 }
 
