@@ -83,9 +83,12 @@ $(OUT)/global_route.odb: $(OUT)/scan_hold.odb flow/global_route.tcl
 
 # The detailed router needs more memory than some machines have, so swap is added first where it falls short.
 $(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/detail_route.tcl scripts/swap.sh
-	test -f $(ROUTE_MALLOC)
 	scripts/swap.sh $(DETAIL_ROUTE_MEMORY_GB) $(SWAP_FILE)
-	LD_PRELOAD=$(ROUTE_MALLOC) $(call stage,detail_route)
+	$(MAKE) --no-print-directory THREADS=$(DETAIL_ROUTE_THREADS) detail-route-stage
+
+.PHONY: detail-route-stage
+detail-route-stage:
+	$(call stage,detail_route)
 
 $(OUT)/eco_place.odb: $(OUT)/detail_route.odb flow/eco.tcl
 	$(call stage,eco)
@@ -94,11 +97,10 @@ $(OUT)/eco_place.odb: $(OUT)/detail_route.odb flow/eco.tcl
 # The ECO's route starts from a copy of the repaired database, which a DRT-1231 stop rewrites (exit 3) for the
 # next try.
 $(OUT)/eco.odb: $(OUT)/eco_place.odb flow/eco_route.tcl scripts/swap.sh
-	test -f $(ROUTE_MALLOC)
 	scripts/swap.sh $(DETAIL_ROUTE_MEMORY_GB) $(SWAP_FILE)
 	cp $(OUT)/eco_place.odb $(ECO_ROUTE_INPUT)
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-	  LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD) flow/eco_route.tcl > $(OUT)/eco_route_$$try.log 2>&1; rc=$$?; \
+	  openroad -no_init -exit -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl > $(OUT)/eco_route_$$try.log 2>&1; rc=$$?; \
 	  [ $$rc -eq 3 ] || break; \
 	done; \
 	[ $$rc -eq 0 ] || { tail -25 $(OUT)/eco_route_$$try.log; false; }

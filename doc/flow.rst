@@ -428,27 +428,42 @@ wires, inside an incremental global route. It does not repair hold, because
 that repair ran for over 20 minutes without finishing one pass on this design.
 Hold is repaired after the clock tree and in the ECO stage.
 
-The detailed router runs up to 25 passes and stops early once no violation is
-left. With eight threads it took up to 47.8 GB on the first layout, so
-``scripts/swap.sh`` first adds a swap file under ``/var/cache/rdoq`` where
-memory and swap together are below 64 GB. Only root can add one, and without
-it the stage stops before the router starts.
+The route stage runs the detailed router's first pass, which routes every
+net. A pass of the second layout took about an hour with eight threads and
+up to 45.8 GB, so ``scripts/swap.sh`` first adds a swap file under
+``/var/cache/rdoq`` where memory and swap together are below 64 GB. Only root
+can add one, and without it the stage stops before the router starts. Under
+jemalloc with twelve threads the ECO's route reached 34 GB at about 15% of
+its first pass, against 16 GB at 10% of the route stage's pass under glibc
+with eight, so both routing stages run with glibc and eight threads.
 
 The ECO stage (``flow/eco.tcl``) reads the routed database, extracts it, and
-repairs setup and then hold at the three corners with 5 ps and 10 ps of
-margin inside an incremental global route. Placed cells are locked, so that
-only new and resized cells move. Every net of such a cell loses its wires, and
-the detailed router connects them again.
+repairs at the three corners inside an incremental global route, in this
+order:
 
-On the second layout the ECO's repair took setup from -39.7 ps to +5.1 ps
-and hold from -20.5 ps to +10.0 ps on the extracted wires (estimated for the
-changed nets), with 265 cells added. Its detailed route then stopped 30
-minutes in with ``DRT-1231``: the data pin of
-``u_lane_gen[1].u_lane.g_traceback[1].u_traceback.survivor_address[5]`` had
-no access point, on a net that the ECO had not touched. The final stage
-therefore reads the routed database (``FINAL_INPUT = detail_route``) until
-the ECO also clears the wires of such nets, and the ECO's repair does not
-reach the final layout.
+- Clock pins over 55 ps at TT (sign-off allows 60 ps). A leaf buffer more than
+  20 um from the centre of its sinks moves there, and any other takes the next
+  drive in ``ECO_CLOCK_BUFFERS``. The tree builder left one gated leaf buffer
+  71 um from its eleven registers.
+- Slew, with the case analysis on ``scan_en`` and ``test_mode`` taken off, so
+  that the gate clones' SE pins are seen, and with a 10% margin.
+- Setup and then hold, with 5 ps and 10 ps of margin.
+
+Placed cells are locked, so that only new, resized and moved cells are
+legalized. The stage records every signal net's pins beforehand, and a net
+loses its wires only where its pins changed or one of its cells was
+resized or moved. The global route then gives those nets guides again.
+
+The ECO's detailed route (``flow/eco_route.tcl``) keeps every other net's
+wires. The router's first three passes then route only the nets without
+wires, and from the fourth on it repairs every violation in the layout, those
+of the route stage's pass included, until none is left or pass 64 ends. It
+writes the database after each pass (``eco_passes/``), so that a run stopped
+from outside keeps its last pass. On this layout the router stops with
+``DRT-1231`` (a data pin without an access point) on a few nets that the ECO
+did not touch, the same pins in every ECO so far. The stage then clears those
+nets' wires, writes the database back to its input and exits with 3, and the
+Makefile runs it again, up to ``ECO_ROUTE_TRIES`` times.
 
 The router has no layer range for single nets. Before detailed routing, the
 guides of the clock trunk (the pin buffer's net and the first level of the

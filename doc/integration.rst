@@ -243,7 +243,8 @@ with VDD and VSS in a checkerboard (VDD where row plus column is even).
 ``scripts/bump_map.py`` writes the bump map (``bumps.csv``) from the outline,
 and the grid stage reads the bump positions and nets from that file alone.
 On this outline that gives six columns and four rows, 12 VDD and 12 VSS bumps.
-Each bump becomes a pin on the M9 strap of its own net under a 16 um pad. The
+Each bump becomes a pin on the M9 straps of its own net under a 16 um pad,
+one box a strap (two or three straps of 2 um at 6.25 um pitch). The
 sign-off drop analysis takes its supply points from these pins
 (``scripts/power_sources.tcl``).
 

@@ -587,10 +587,12 @@ drop to M8 and M9, 25% to M5 to M7 and 15% to the rails.
 - Straps run on M5 at a pitch of 10.8 um and on M6 at 5.4 um over the whole
   core, and M5 over the macros joins their M4 supply pins. M7 straps are at
   10.8 um.
-- Pairs of 2 um M8 straps every 6.25 um and of 8 um M9 straps every 25 um
-  form the mesh. An M9 pair is centred on each bump column, so that every
-  bump lands on a strap of its own net, and a 16 um pin on that strap under
-  the bump is where the grid is fed.
+- Pairs of 2 um M8 straps and of 2 um M9 straps, each every 6.25 um, form
+  the mesh. An M9 pair is centred on each bump column, so that a 16 um bump
+  pad covers two or three M9 straps of its own net, and the parts of those
+  straps under the pad are where the grid is fed. 2 um is the kit's largest
+  width on M8 and M9. The second layout drew M9 in 8 um straps every 25 um,
+  which sign-off's layout rule check rejected.
 
 M8 and M9 carry nothing else, so they are widened rather than M5 to M7, whose
 tracks the macro buses need. Every M5 strap is joined to the M2 rails by a via

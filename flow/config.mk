@@ -155,7 +155,9 @@ export MACRO_CLOCK_BUFFER MACRO_CLOCK_EARLY MACRO_BUFFER_DELAY MACRO_CLOCK_PS_PE
 # what that pass left. A pass of the second layout took about an hour with 8 threads and peaked at 45.8 GB, so swap
 # is added up to DETAIL_ROUTE_MEMORY_GB.
 DETAIL_ROUTE_PASSES = 0
-DETAIL_ROUTE_MEMORY_GB = 64
+DETAIL_ROUTE_MEMORY_GB = 96
+DETAIL_ROUTE_THREADS = 8
+ECO_ROUTE_THREADS = 13
 SWAP_FILE = /var/cache/rdoq/swapfile
 # ECO
 # The ECO stage repairs setup, hold, the scan_en slew and the clock pins' slew on the extracted routed database;
@@ -164,7 +166,7 @@ SWAP_FILE = /var/cache/rdoq/swapfile
 # ECO_ROUTE_TRIES. Clock pins are held to ECO_CLOCK_SLEW_PS at TT (sign-off's limit is 60 ps).
 FINAL_INPUT = eco
 ECO_ROUTE_PASSES = 64
-ECO_ROUTE_TRIES = 4
+ECO_ROUTE_TRIES = 8
 ECO_ROUTE_INPUT = $(OUT)/eco_route_input.odb
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 10
@@ -175,11 +177,7 @@ ECO_CLOCK_BUFFERS = $(foreach size,4 8 12 16f 24,BUFx$(size)_ASAP7_75t_$(CLOCK_V
 export FINAL_INPUT ECO_ROUTE_PASSES ECO_ROUTE_TRIES ECO_ROUTE_INPUT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
 export ECO_CLOCK_SLEW_PS ECO_CLOCK_MOVE_UM ECO_CLOCK_BUFFERS
 
-# ROUTER MEMORY
-# The router's memory grew to 46 GB with glibc's allocator in the first pass of the second layout; the routing
-# stages run under jemalloc, which returns freed memory.
-ROUTE_MALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-export DETAIL_ROUTE_PASSES
+export DETAIL_ROUTE_PASSES DETAIL_ROUTE_THREADS ECO_ROUTE_THREADS
 
 # FILL
 # Every threshold flavour has its own fillers, because a gap takes the implant of the cells beside it.

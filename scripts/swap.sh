@@ -4,7 +4,12 @@ set -euo pipefail
 need_gb=$1
 file=$2
 
+# A swap file of ours that is already on counts as missing, since it is made anew below.
 have_kb=$(awk '/^(MemTotal|SwapTotal):/ {sum += $2} END {print sum}' /proc/meminfo)
+own_kb=$(awk -v file="$(realpath -m "$file")" '$1 == file {print $3}' /proc/swaps)
+if [ -n "$own_kb" ] && [ "$have_kb" -lt "$((need_gb * 1024 * 1024))" ]; then
+  have_kb=$((have_kb - own_kb))
+fi
 need_kb=$((need_gb * 1024 * 1024))
 if [ "$have_kb" -ge "$need_kb" ]; then
   echo "memory and swap $((have_kb / 1024 / 1024)) GB, router needs $need_gb GB"
