@@ -369,3 +369,25 @@ proofs-fails:
 		sby -f -d ../../$(PROOF_DIR)/$${proof}_fails $${proof}.sby fails > ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
 		grep "DONE (FAIL, rc=0)" ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
 	done
+
+# BENCH ON A MUTANT
+# Sign-off mutant 107 (no prefetch of the next survivor word in lane 1, slot 0) leaves the peak rate and every level
+# as they are, and only the mixed run's rate floor catches it. The bench is built on a copy of the RTL with the mutant.
+.PHONY: bench-fails
+
+BENCH_DIR = build/bench_mutants
+
+bench-fails: tests/proofs/mutant_copy.py $(RTL_FILES) $(SRAM_MODELS) tests/proofs/icg_model.sv tb/rdoq_tb.sv
+	rm -rf $(BENCH_DIR)/mutant107
+	python3 tests/proofs/mutant_copy.py mutant107 $(BENCH_DIR)/mutant107/rtl
+	files=$$(for file in $(RTL_FILES); do \
+		copy=$(BENCH_DIR)/mutant107/rtl/$$(basename $$file); if [ -f $$copy ]; then echo $$copy; else echo $$file; fi; \
+	done); \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+		--top-module rdoq_tb -Mdir $(BENCH_DIR)/mutant107/obj -o bench \
+		tests/proofs/icg_model.sv $(SRAM_MODELS) $$files tb/rdoq_tb.sv \
+		> $(BENCH_DIR)/mutant107/build.log 2>&1 || { tail -25 $(BENCH_DIR)/mutant107/build.log; false; }
+	timeout 120 $(BENCH_DIR)/mutant107/obj/bench +test=mixed +period_ns=1.122 > $(BENCH_DIR)/mutant107/mixed.log 2>&1
+	grep "^mismatch: mixed_throughput 0\.[0-9]* is below 0.5458" $(BENCH_DIR)/mutant107/mixed.log
+	grep "^BENCH FAIL" $(BENCH_DIR)/mutant107/mixed.log
+	! grep "^BENCH PASS" $(BENCH_DIR)/mutant107/mixed.log

@@ -9,6 +9,8 @@ module rdoq_tb;
   localparam int EXPECT_DEPTH = 65536;
   localparam int UNIT_DEPTH = 16384;
   localparam int SEGMENT_LIMIT = 256;
+  localparam real LANE_RATE_MIN = 0.99;
+  localparam real MIXED_RATE_MIN = 0.5458;              // stated for two lanes only
   localparam logic [31:0] ID_VALUE = 32'h52444F51;
   localparam logic [31:0] NO_ALIGN = 32'hFFFFFFFF;
   localparam logic [31:0] STARTED = 32'hB5E1C0DE;   // random start states leave a plain flag unreliable
@@ -1526,12 +1528,20 @@ module rdoq_tb;
       $display("FIGURE lane_throughput %0.4f", rate);
       $display("lane_throughput: %0.0f coefficients of units %0d to %0d in %0.0f cycles on %0d lanes",
                coefficients, first + 1, out_units, cycles, lanes);
-      if (rate < 0.99)
-        report_error($sformatf("lane_throughput %0.4f is below 0.99", rate));
+      if (rate < LANE_RATE_MIN)
+        report_error($sformatf("lane_throughput %0.4f is below %0.2f", rate, LANE_RATE_MIN));
     end else begin
       $display("FIGURE mixed_throughput %0.4f", rate);
       $display("mixed_throughput: %0.0f coefficients of units %0d to %0d in %0.0f cycles on %0d lanes",
                coefficients, first + 1, out_units, cycles, lanes);
+
+      // The mixed stream misses full rate, so it is held to the lower rate that
+      // the interface states for it. A slow traceback of small units lowers
+      // this rate but not the peak rate.
+      if (lanes != 2)
+        $display("mixed_throughput: no rate stated for %0d lanes, not checked", lanes);
+      else if (rate < MIXED_RATE_MIN)
+        report_error($sformatf("mixed_throughput %0.4f is below %0.4f", rate, MIXED_RATE_MIN));
     end
   endfunction
 

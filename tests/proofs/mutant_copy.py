@@ -17,6 +17,27 @@ VARIANTS = {
         )],
     },
 
+    # Sign-off mutant 107 lands in lane 1, slot 0 only, so the copies take a
+    # parameter that switches it on there.
+    "mutant107": {
+        "rtl/rdoq.sv": [(
+            "    rdoq_lane #(\n      .SIDE_DEPTH (SIDE_DEPTH)\n    ) u_lane (",
+            "    rdoq_lane #(\n      .SIDE_DEPTH (SIDE_DEPTH),\n      .MUTANT_LANE (lane == 1)\n    ) u_lane (",
+        )],
+        "rtl/rdoq_lane.sv": [
+            ("  parameter int SIDE_DEPTH = 24\n",
+             "  parameter int SIDE_DEPTH = 24,\n  parameter bit MUTANT_LANE = 0\n"),
+            ("    rdoq_traceback u_traceback (",
+             "    rdoq_traceback #(\n      .MUTANT (MUTANT_LANE && slot == 0)\n    ) u_traceback ("),
+        ],
+        "rtl/rdoq_traceback.sv": [
+            ("module rdoq_traceback (",
+             "module rdoq_traceback #(\n  parameter bit MUTANT = 0\n) ("),
+            ("((position >= 3'd5) & ~(group_end & classes_valid))",
+             "(~MUTANT & (position >= 3'd5) & ~(group_end & classes_valid))"),
+        ],
+    },
+
     # faults for the proofs' own failing runs
     "fault10": {
         "rtl/rdoq_table_load.sv": [(
