@@ -5,8 +5,11 @@ The top-level testbench ``rdoq_tb`` runs the RTL against the reference model's
 expected level stream in twelve runs, each named by its ``+test=`` argument
 and fed from its own folder of generated cases. ``workload`` and ``mixed``
 measure ``lane_throughput`` and ``mixed_throughput`` on the peak workload and
-on a stream of every size, standard and scan. ``backpressure``, ``tables`` and
-``slices`` stress ``lvl_ready`` stalls, table reloads and table binding under
+on a stream of every size, standard and scan. ``workload`` fails below the
+specification's 0.99, and ``mixed`` below the 0.5458 that the interface
+states for it with two lanes (Cefalonia-RDOQ interface, section "Transform
+units"). The mixed run is not held to full rate, which it misses.
+``backpressure``, ``tables`` and ``slices`` stress ``lvl_ready`` stalls, table reloads and table binding under
 stalls, ``descerr`` sends every kind of descriptor error, ``edge`` holds
 full-scale coefficients and near ties of the trellis, ``wrap`` wraps every
 ring twice, ``apb`` exercises every register and error response, and

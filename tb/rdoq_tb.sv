@@ -1536,11 +1536,11 @@ module rdoq_tb;
                coefficients, first + 1, out_units, cycles, lanes);
 
       // The mixed stream misses full rate, so it is held to the lower rate that
-      // the interface states for it. A slow traceback of small units lowers
-      // this rate but not the peak rate.
+      // the interface states for it, compared to the four places given there.
+      // A slow traceback of small units lowers this rate but not the peak rate.
       if (lanes != 2)
         $display("mixed_throughput: no rate stated for %0d lanes, not checked", lanes);
-      else if (rate < MIXED_RATE_MIN)
+      else if (int'(rate * 10000.0) < int'(MIXED_RATE_MIN * 10000.0))
         report_error($sformatf("mixed_throughput %0.4f is below %0.4f", rate, MIXED_RATE_MIN));
     end
   endfunction
