@@ -74,31 +74,40 @@ Mutant survivors
 
 The sign-off mutant check (default draw, ``LANES = 2``) first left six of the
 30 general mutants and three of the 20 control mutants alive. We added near
-ties to the ``edge`` run, which caught one of them. The control bar (70 %) is
+ties to the ``edge`` run, which caught general mutant 29, and a rate floor to
+the ``mixed`` run, which caught control mutant 107. The control bar (70 %) is
 met. The general bar (85 %) is not, because five general mutants survive.
 Three of them are proved equivalent by our own proofs, a fourth is proved
 equivalent outside reset only, and the fifth reads outside its vector, which
 no bench in Verilator can see. The sign-off check's own proofs stop after
 20 s of CPU time and closed on none of the five, and it does not take ours,
-so it still counts all five as survivors. The last run, ``signoff run signoff/rdoq.toml --only
-lock,design,bench,coverage,mutants`` at commit ``08c7108`` (bench and RTL as
-in ``aca8826``), passed lock, design, bench and coverage and left mutants
-open at 25 of 30 and 17 of 20, with the same five general survivors.
+so it still counts all five as survivors. No bench check can catch any of
+the five, so the general bar stays open while the draw is unchanged.
+
+The last run, ``signoff run signoff/rdoq.toml --only
+lock,design,bench,coverage,mutants`` at commit ``ee8c64e``, passed lock, design,
+bench and coverage and left mutants open at 25 of 30 general and 18 of 20
+control. The general survivors are 2, 5, 10, 12 and 22, and the control
+survivors 103 and 106. The run before it, at ``08c7108``, left 25 of 30 and
+17 of 20.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - caught before
-     - caught after
+     - first run
+     - ``08c7108``
+     - ``ee8c64e``
      - bar
    * - general
      - 24 of 30 (80 %)
+     - 25 of 30 (83.3 %)
      - 25 of 30 (83.3 %)
      - 85 %
    * - control
      - 17 of 20 (85 %)
      - 17 of 20 (85 %)
+     - 18 of 20 (90 %)
      - 70 %
 
 .. list-table::
@@ -141,7 +150,7 @@ open at 25 of 30 and 17 of 20, with the same five general survivors.
    * - 107
      - ``rdoq_traceback``, lane 1 slot 0: no prefetch of the next survivor
        word
-     - rate only
+     - caught by ``mixed``
 
 Mutant 29 changes the choice between Z and G from state ``(1, 3)`` only when
 the two branch costs are within 8 of each other, which random data almost
@@ -152,6 +161,49 @@ or ``(1, 3)``, followed by a coefficient whose Z and G costs differ by at most
 with the model's own branch costs, with bit 3 of lambda times the G rate terms
 both clear and set on each side, and sends every unit twice so that both lanes
 take one.
+
+Mutant 107 leaves every level and cost as it is. Without the prefetch the
+traceback of lane 1, slot 0 stalls about three cycles every eight positions.
+On the peak workload the traceback has margin over the forward pass. The
+last three units of each round of four leave about 314 cycles later than on
+the RTL as written, but the rounds still start 2,048 cycles apart, and
+``lane_throughput`` rises from 1.0031 to 1.0049 because the window starts at
+a delayed unit. On the mixed stream the small units behind a 32x32 unit wait
+for the traceback, and the rate falls. The ``mixed`` run now fails when ``mixed_throughput``,
+rounded to four places, is below the 0.5458 that the interface states for two
+lanes. The RTL as written measures 0.54583 (10,244 cycles in the window), so
+one cycle more still passes and two fail.
+
+.. list-table:: ``mixed_throughput`` on the ``mixed`` run
+   :header-rows: 1
+
+   * - design, start
+     - as written
+     - mutant 107
+   * - RTL, own build, random starts (``+verilator+rand+reset+2``,
+       ``+verilator+seed+1`` to ``4``)
+     - 0.5458 (seed 3 stopped on ``skid_overflow``, see "Weaknesses")
+     - 0.5210 to 0.5220
+   * - sign-off mutant netlist, zeros (run at ``ee8c64e``)
+     - 0.5512
+     - 0.5277
+   * - sign-off mutant netlist, ones (same run) and random starts
+       (``+verilator+seed+1`` to ``8``)
+     - 0.5461 or 0.5512
+     - not run
+   * - sign-off gate-level runs, synthesis and final netlists (run record
+       "Second layout sign-off run", bench before the floor)
+     - 0.5458 (10,244 cycles) and 0.5464
+     - not run
+
+``make bench-fails`` applies mutant 107 to a copy of the RTL in
+``build/bench_mutants`` with ``tests/proofs/mutant_copy.py`` (in lane 1,
+slot 0 alone, through a parameter of the copies), builds the bench on it and
+requires the ``mixed`` run to end in BENCH FAIL on the floor. At ``ee8c64e`` it
+printed ``mismatch: mixed_throughput 0.5210 is below 0.5458``. A build of
+the RTL as written passed at 0.5458, and a bench of the same copy passed
+``workload`` at 1.0049. The gate-level runs were not repeated with the floor,
+since they need the synthesis and final netlists of a flow run.
 
 Proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,29 +308,45 @@ What each proof takes as given, and what it leaves out:
 - Mutant 2. The offset is 16 times a 4-bit index, so bit 8 is a constant
   zero, and the mutant makes it a negative offset (the index times 16, less
   256). Yosys leaves a select outside the vector unknown, so no equivalence
-  proof can close. Verilator reads the same word as without the mutant, which
-  we checked on a 256-bit vector for all 16 indices, so no bench can catch
-  it either.
+  proof can close. The sign-off check's netlist writes the select as
+  ``[$signed({1'b1, index, 4'h0}) +: 16]`` on the 256-bit vector. Verilator
+  reads the same word as without the mutant, which we checked on a 256-bit
+  vector for all 16 indices, so no bench can catch it either.
 
-The reasons for the three control survivors:
+The reasons for the two control survivors:
 
 - Mutant 103. The write register's clock gate opens only on ``write_load`` or
   during reset, so the register changes only while reset is asserted.
   ``table_write_valid`` is low after reset, and the next ``write_load``
-  reloads every field before anything reads it.
+  reloads every field before anything reads it. Outside the loader the
+  fields reach only each lane's table buffer, whose compare is qualified by a
+  flag that reset clears, and the bank of a finished table, which counts only
+  with a taken last word. No port shows the value, and the sign-off rules keep
+  the bench from reading the register itself, so no bench check can catch it.
 - Mutant 106. A group enters the forward pass only into one of its slot's two
   buffers when that buffer is free, and the write-back that pops its address
   comes in the cycle after the buffer frees. A slot therefore holds at most
   three addresses and the count never reaches four.
-- Mutant 107. Without the prefetch the traceback of that slot stalls about
-  three cycles every eight positions, but its levels and costs do not change.
-  The mutant measured a ``lane_throughput`` of 1.0049 on the peak workload
-  (limit 0.99), because the traceback has margin over the forward pass, and
-  the specification sets no other rate or latency that a check could hold.
 
 We also ran mutants 5, 10, 12, 22, 103, 106 and 107 on seven runs with eight
-bench seeds each (``+seed=1`` to ``8``), and every run passed, as the reasons
-above predict.
+bench seeds each (``+seed=1`` to ``8``), and every run passed before the
+``mixed`` floor was added, as the reasons above predict. Mutant 12 also
+passed ``reset_core`` and ``reset_min`` from random starts
+(``+verilator+rand+reset+2``, ``+verilator+seed+2`` to ``5``) on the sign-off
+check's mutant netlist of the RTL in ``4359f05``.
+
+Weaknesses
+~~~~~~~~~~
+
+- The ``mixed`` floor has one cycle of margin on the RTL as written, so any
+  change that slows a mixed stream by two cycles fails the run until the
+  interface's figure is measured again.
+- The assertion ``skid_overflow`` in ``rdoq_coef_store`` is checked whenever
+  the internal reset is low, including the first ``clk`` edges from a random
+  start, before ``rst_n`` has reached it. Our own build of the bench on the
+  RTL failed on it at 1 ns in ``reset_min`` with ``+verilator+rand+reset+2``
+  for ``+verilator+seed+3``, ``5``, ``8`` and ``12`` of seeds 1 to 12, and in
+  ``mixed`` for seed 3. Sign-off runs seed 1, which passes.
 
 Gate-level runs of our own
 --------------------------

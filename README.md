@@ -51,7 +51,7 @@ second layout had one detailed-route pass and no ECO.
 | SLVT share | at most 32% of cells | 19.33% | 20.71% of 141,875 logic cells | `make check-slvt` |
 | starting utilization, outline | 54%, 55,694 um2 at most | 53.9%, 55,693 um2 | same | `make check-floorplan` |
 | cells | 156,000 at most | 121,466 synthesized | same netlist | sign-off `size` |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20 | same, three survivors proved equivalent | sign-off `mutants`, `make proofs` |
+| mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20 | 25 of 30 (miss), 18 of 20 with the mixed run's rate floor (ee8c64e); three survivors proved equivalent | sign-off `mutants`, `make proofs`, `make bench-fails` |
 | equivalence, gate-level runs, crossings, coverage, power, grid | pass | pass | pass | sign-off `equiv`, `gatesim`, `crossings`, `coverage`, `power`, `grid` |
 | RTL against the netlist | pass | pass | 44 random-run differences on trellis registers (miss) | sign-off `rtl` |
 | scan shift, four-state run | every chain; no unknown control output | 12 of 12; pass | 12 of 12; pass | `make scan-sim`, `make xprop-sim` |
