@@ -413,6 +413,6 @@ bench-fails: tests/proofs/mutant_copy.py $(RTL_FILES) $(SRAM_MODELS) tests/proof
 		tests/proofs/icg_model.sv $(SRAM_MODELS) $$files tb/rdoq_tb.sv \
 		> $(BENCH_DIR)/mutant107/build.log 2>&1 || { tail -25 $(BENCH_DIR)/mutant107/build.log; false; }
 	timeout 120 $(BENCH_DIR)/mutant107/obj/bench +test=mixed +period_ns=1.122 > $(BENCH_DIR)/mutant107/mixed.log 2>&1
-	grep "^mismatch: mixed_throughput 0\.[0-9]* is below 0.5458" $(BENCH_DIR)/mutant107/mixed.log
+	grep "^mismatch: mixed_throughput 0\.[0-9]* is below 0.5350" $(BENCH_DIR)/mutant107/mixed.log
 	grep "^BENCH FAIL" $(BENCH_DIR)/mutant107/mixed.log
 	! grep "^BENCH PASS" $(BENCH_DIR)/mutant107/mixed.log

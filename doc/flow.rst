@@ -432,10 +432,15 @@ The route stage runs the detailed router's first pass, which routes every
 net. A pass of the second layout took about an hour with eight threads and
 up to 45.8 GB, so ``scripts/swap.sh`` first adds a swap file under
 ``/var/cache/rdoq`` where memory and swap together are below 64 GB. Only root
-can add one, and without it the stage stops before the router starts. Under
-jemalloc with twelve threads the ECO's route reached 34 GB at about 15% of
-its first pass, against 16 GB at 10% of the route stage's pass under glibc
-with eight, so both routing stages run with glibc and eight threads.
+can add one, and without it the stage stops before the router starts. The
+ECO's route, on a routed database, needs more: 22.5 GB at 10% of its first
+pass with eight threads and 43 GB at 20% with thirteen, about the same under
+jemalloc, so ``DETAIL_ROUTE_MEMORY_GB`` is 96. The router keeps each finished
+work unit until its batch ends, a quarter of the die in the first pass, so
+its memory follows the batch more than the thread count. The route stage
+runs with eight threads and the ECO's route with thirteen
+(``DETAIL_ROUTE_THREADS``, ``ECO_ROUTE_THREADS``), each pinned, since the
+router's result can depend on it.
 
 The ECO stage (``flow/eco.tcl``) reads the routed database, extracts it, and
 repairs at the three corners inside an incremental global route, in this
@@ -455,11 +460,14 @@ loses its wires only where its pins changed or one of its cells was
 resized or moved. The global route then gives those nets guides again.
 
 The ECO's detailed route (``flow/eco_route.tcl``) keeps every other net's
-wires. The router's first three passes then route only the nets without
-wires, and from the fourth on it repairs every violation in the layout, those
-of the route stage's pass included, until none is left or pass 64 ends. It
-writes the database after each pass (``eco_passes/``), so that a run stopped
-from outside keeps its last pass. On this layout the router stops with
+wires. On such a database the router's first three passes route only the
+nets without wires, yet each checks the whole layout and takes as long as a
+full pass (about 40 minutes with 13 threads here), and its repair of
+violations, those of the route stage's pass included, starts only with the
+fourth. This revision therefore stops the ECO's route after its first pass
+(``ECO_ROUTE_PASSES = 0``), and the route stage's violations stay in the
+layout. The stage writes the database after each pass (``eco_passes/``), so
+that a longer run stopped from outside keeps its last pass. On this layout the router stops with
 ``DRT-1231`` (a data pin without an access point) on a few nets that the ECO
 did not touch, the same pins in every ECO so far. The stage then clears those
 nets' wires, writes the database back to its input and exits with 3, and the

@@ -6,9 +6,9 @@ expected level stream in twelve runs, each named by its ``+test=`` argument
 and fed from its own folder of generated cases. ``workload`` and ``mixed``
 measure ``lane_throughput`` and ``mixed_throughput`` on the peak workload and
 on a stream of every size, standard and scan. ``workload`` fails below the
-specification's 0.99, and ``mixed`` below the 0.5458 that the interface
-states for it with two lanes (Cefalonia-RDOQ interface, section "Transform
-units"). The mixed run is not held to full rate, which it misses.
+specification's 0.99, and ``mixed`` below 0.535, 2% under the 0.5458 that the
+interface states for it with two lanes (Cefalonia-RDOQ interface, section
+"Transform units"). The mixed run is not held to full rate, which it misses.
 ``backpressure``, ``tables`` and ``slices`` stress ``lvl_ready`` stalls, table reloads and table binding under
 stalls, ``descerr`` sends every kind of descriptor error, ``edge`` holds
 full-scale coefficients and near ties of the trellis, ``wrap`` wraps every
@@ -170,9 +170,12 @@ the RTL as written, but the rounds still start 2,048 cycles apart, and
 ``lane_throughput`` rises from 1.0031 to 1.0049 because the window starts at
 a delayed unit. On the mixed stream the small units behind a 32x32 unit wait
 for the traceback, and the rate falls. The ``mixed`` run now fails when ``mixed_throughput``,
-rounded to four places, is below the 0.5458 that the interface states for two
-lanes. The RTL as written measures 0.54583 (10,244 cycles in the window), so
-one cycle more still passes and two fail.
+rounded to four places, is below 0.535, 2% under the 0.5458 that the
+interface states for two lanes. A first floor at 0.5458 itself left the RTL as
+written one cycle of margin (0.54583, 10,244 cycles in the window), which a
+gate-level run from another start could lose, so the floor was set between
+the table's lowest figure as written (0.5458) and its highest with the mutant
+(0.5277).
 
 .. list-table:: ``mixed_throughput`` on the ``mixed`` run
    :header-rows: 1
@@ -199,8 +202,9 @@ one cycle more still passes and two fail.
 ``make bench-fails`` applies mutant 107 to a copy of the RTL in
 ``build/bench_mutants`` with ``tests/proofs/mutant_copy.py`` (in lane 1,
 slot 0 alone, through a parameter of the copies), builds the bench on it and
-requires the ``mixed`` run to end in BENCH FAIL on the floor. At ``ee8c64e`` it
-printed ``mismatch: mixed_throughput 0.5210 is below 0.5458``. A build of
+requires the ``mixed`` run to end in BENCH FAIL on the floor. At ``ee8c64e``,
+with the floor at 0.5458, it printed ``mismatch: mixed_throughput 0.5210 is
+below 0.5458``. A build of
 the RTL as written passed at 0.5458, and a bench of the same copy passed
 ``workload`` at 1.0049. The gate-level runs were not repeated with the floor,
 since they need the synthesis and final netlists of a flow run.

@@ -161,11 +161,12 @@ ECO_ROUTE_THREADS = 13
 SWAP_FILE = /var/cache/rdoq/swapfile
 # ECO
 # The ECO stage repairs setup, hold, the scan_en slew and the clock pins' slew on the extracted routed database;
-# its detailed route then runs from the repaired database until no violation is left, up to the pass numbered
-# ECO_ROUTE_PASSES (64 is the router's last). A DRT-1231 stop costs the named nets' wires and a new try, at most
-# ECO_ROUTE_TRIES. Clock pins are held to ECO_CLOCK_SLEW_PS at TT (sign-off's limit is 60 ps).
+# its detailed route then runs from the repaired database up to the pass numbered ECO_ROUTE_PASSES. On a routed
+# database the router's passes 0 to 2 only route nets without wires, each as long as a full pass, and its repair
+# of violations starts at pass 3, so this revision stops after pass 0. A DRT-1231 stop costs the named nets' wires
+# and a new try, at most ECO_ROUTE_TRIES. Clock pins are held to ECO_CLOCK_SLEW_PS at TT (sign-off's is 60 ps).
 FINAL_INPUT = eco
-ECO_ROUTE_PASSES = 64
+ECO_ROUTE_PASSES = 0
 ECO_ROUTE_TRIES = 8
 ECO_ROUTE_INPUT = $(OUT)/eco_route_input.odb
 ECO_SETUP_MARGIN = 5

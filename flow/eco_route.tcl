@@ -25,9 +25,12 @@ set failed [catch {
 set output [utl::teeStringEnd]
 
 if {$failed} {
-  set pins [lsort -unique [regexp -all -inline {Pin (\S+) does not have access point} $output]]
+  set pins {}
+  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    lappend pins $pin
+  }
   set nets {}
-  foreach {- pin} $pins {
+  foreach pin [lsort -unique $pins] {
     set slash [string last / $pin]
     set inst_name [string range $pin 0 [expr {$slash - 1}]]
     set inst [$block findInst $inst_name]
