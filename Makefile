@@ -90,7 +90,10 @@ $(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/detail_route.tcl scripts/s
 detail-route-stage:
 	$(call stage,detail_route)
 
-$(OUT)/eco_place.odb: $(OUT)/detail_route.odb flow/eco.tcl
+$(OUT)/eco_input.spef: $(OUT)/detail_route.odb flow/eco_extract.tcl
+	$(call stage,eco_extract)
+
+$(OUT)/eco_place.odb: $(OUT)/detail_route.odb $(OUT)/eco_input.spef flow/eco.tcl
 	$(call stage,eco)
 	cat $(OUT)/eco_timing.txt
 

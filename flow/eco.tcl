@@ -5,11 +5,8 @@ source flow/load.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
-# The routed wires are extracted once and read back for every corner. Nets that the repair changes are estimated
+# The routed wires' extraction (flow/eco_extract.tcl) serves every corner. Nets that the repair changes are estimated
 # from the incremental global route.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT)/eco_input.spef
 read_spef $::env(OUT)/eco_input.spef
 set report $::env(OUT)/eco_timing.txt
 report_worst_slack -max > $report
