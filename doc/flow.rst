@@ -442,8 +442,8 @@ runs with eight threads and the ECO's route with thirteen
 (``DETAIL_ROUTE_THREADS``, ``ECO_ROUTE_THREADS``), each pinned, since the
 router's result can depend on it.
 
-The ECO stage (``flow/eco.tcl``) reads the routed database, extracts it, and
-repairs at the three corners inside an incremental global route, in this
+The ECO stage (``flow/eco.tcl``) reads the routed database and the
+parasitics extracted from it, and repairs at the three corners inside an incremental global route, in this
 order:
 
 - Clock pins over 55 ps at TT (sign-off allows 60 ps). A leaf buffer more than
@@ -453,6 +453,12 @@ order:
 - Slew, with the case analysis on ``scan_en`` and ``test_mode`` taken off, so
   that the gate clones' SE pins are seen, and with a 10% margin.
 - Setup and then hold, with 5 ps and 10 ps of margin.
+
+The extraction runs in a session of its own (``flow/eco_extract.tcl``),
+because ``extract_parasitics`` rewrites the wires of the database that it
+reads and drops the router's patches. A first ECO wrote its database after
+extracting in the same session, and its route then found 1.7 million
+violations in the first 30% of the die.
 
 Placed cells are locked, so that only new, resized and moved cells are
 legalized. The stage records every signal net's pins beforehand, and a net
@@ -468,10 +474,15 @@ fourth. This revision therefore stops the ECO's route after its first pass
 (``ECO_ROUTE_PASSES = 0``), and the route stage's violations stay in the
 layout. The stage writes the database after each pass (``eco_passes/``), so
 that a longer run stopped from outside keeps its last pass. On this layout the router stops with
-``DRT-1231`` (a data pin without an access point) on a few nets that the ECO
-did not touch, the same pins in every ECO so far. The stage then clears those
+``DRT-1231`` (a data or scan pin of a flip-flop without an access point) on
+nets that the ECO did not touch, the same six pins in every ECO so far and
+two more later in the pass. The stage then clears those
 nets' wires, writes the database back to its input and exits with 3, and the
-Makefile runs it again, up to ``ECO_ROUTE_TRIES`` times.
+Makefile runs it again, up to ``ECO_ROUTE_TRIES`` times. In this revision
+each try found new pins further into the pass (ten in all), and no try
+finished it in the time that the session allowed, so the final stage reads
+the route stage's database (``FINAL_INPUT = detail_route``) and the ECO's
+repair is not in the final layout (record "ECO on the second layout").
 
 The router has no layer range for single nets. Before detailed routing, the
 guides of the clock trunk (the pin buffer's net and the first level of the

@@ -165,7 +165,9 @@ SWAP_FILE = /var/cache/rdoq/swapfile
 # database the router's passes 0 to 2 only route nets without wires, each as long as a full pass, and its repair
 # of violations starts at pass 3, so this revision stops after pass 0. A DRT-1231 stop costs the named nets' wires
 # and a new try, at most ECO_ROUTE_TRIES. Clock pins are held to ECO_CLOCK_SLEW_PS at TT (sign-off's is 60 ps).
-FINAL_INPUT = eco
+# The ECO's route did not finish its first pass in this revision (DRT-1231 stops, record "ECO on the second
+# layout"), so the final stage reads the route stage's database; FINAL_INPUT = eco takes the ECO's.
+FINAL_INPUT = detail_route
 ECO_ROUTE_PASSES = 0
 ECO_ROUTE_TRIES = 8
 ECO_ROUTE_INPUT = $(OUT)/eco_route_input.odb
