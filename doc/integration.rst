@@ -267,18 +267,22 @@ at integration.
      - VDD
      - VSS
      - run
-   * - second layout, peak workload (91.5 mW at TT)
+   * - second layout with 2 um M9 straps, peak workload (91.5 mW at TT)
+     - 1.68% (11.8 mV), worst at lane 0's table macro
+     - 1.57% (11.0 mV), same place
+     - sign-off ``ir``, record "ECO on the second layout"
+   * - same, scaled linearly to 1.25 times the power (not measured)
+     - 2.10%
+     - 1.96%
+     - from the row above
+   * - same, floorplan estimate
+     - 1.75%
+     - 1.67%
+     - ``make ir-floorplan``
+   * - second layout with 8 um M9 straps (over the kit's maximum width)
      - 1.70% (11.9 mV)
      - 1.50% (10.5 mV)
      - sign-off ``ir``, record "Second layout sign-off run"
-   * - same, scaled linearly to 1.25 times the power (not measured)
-     - 2.13%
-     - 1.87%
-     - from the row above
-   * - second layout's floorplan estimate (M5 at 10.8 um)
-     - 1.80%
-     - 1.69%
-     - ``make ir-floorplan``
    * - first layout, peak workload (86.3 mW)
      - 0.90% (6.30 mV)
      - 1.02% (7.17 mV)

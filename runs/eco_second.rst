@@ -126,3 +126,54 @@ stages equal below M9. It replaced 660 shapes on M9 and V8 by 2,820, and
 the result's grid equalled the new grid stage's. Run once with the new grid
 stage given as the old one, it stopped with ``does not carry the grid``, as
 it must.
+
+Sign-off
+--------
+
+``signoff run signoff/rdoq.toml --record -j 12`` on ``final.odb`` and
+``final.gds`` (flow at ``044df9c``, ``FINAL_INPUT = detail_route``), started
+at 02:19 and done in about an hour, beside ``make -k check-clock
+check-clock-fails check-slvt check-slvt-fails scan-sim xprop-sim views``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rdoq (not signed off): 19 passed; open: mutants, rtl, routing,
+   drc, lvs, slack, clocks, electrical, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second layout (8 um M9)
+     - this run (2 um M9)
+   * - ``drc``
+     - router markers on M2 to M7 and 22 of M9.W.5
+     - 332 markers in 17 rules on M2 to M7, V2 to V6; no M9 marker
+   * - ``ir`` at the workload
+     - 1.70% VDD, 1.50% VSS
+     - 1.68% VDD, 1.57% VSS, worst at lane 0's table macro
+   * - setup at SS, hold at TT and FF
+     - -39.7 ps; -8.5, -19.1 ps
+     - -39.8 ps; -8.4, -19.0 ps
+   * - slew, clock-pin slew at TT
+     - 350 pins; 14 pins, 79.9 ps
+     - same
+   * - ``rtl``
+     - 44 random-run differences in cycle 0
+     - same
+   * - ``constrained``
+     - failed (``rst_n`` in shift mode)
+     - 19 of 19
+   * - insertion delay, skew at SS (``check-clock``)
+     - 370.9 ps, 78.1 ps
+     - same; TT 295.0 / 68.3 ps, FF 252.8 / 62.7 ps
+   * - views (``make views``)
+     - built from the first layout
+     - built and read back; FF model 5.8 ps early on ``scan_*`` (miss)
+
+``check-slvt`` (20.71%), ``scan-sim`` (12 of 12 chains), ``xprop-sim``
+(pass) and the two ``-fails`` runs passed. ``check-floorplan`` and
+``views-fails`` were not run again, since the floorplan and placement are
+those of the second layout. Every other figure equals the second layout's,
+as its placement and route are the same. ``runs/signoff.csv`` holds this
+run's figures.

@@ -151,3 +151,23 @@ something are beside this file.
      - 34,333 router violations; 2,319 shorts at sign-off
      - 21,711 (sign-off)
      - "Second layout sign-off run"
+   * - same, ECO on the routed database, route stopped by DRT-1231 in every try
+     - 2
+     - ECO repair; its route did not finish a pass
+     - +6.3 (extracted, estimated for changed nets)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 13,337 after 30% of the first try's pass
+     - not taken
+     - "ECO on the second layout"
+   * - same layout as the sign-off run above, 2 um M9 mesh carried in
+     - 2
+     - final, GDS, whole sign-off run
+     - -39.8
+     - -140
+     - -19.0 (FF)
+     - 0
+     - 332 sign-off DRC markers; 2,319 shorts
+     - 21,711 (sign-off)
+     - "ECO on the second layout"

@@ -6,11 +6,11 @@ rdoq,core_area_um2,54650.3
 rdoq,die_area_um2,55693.4
 rdoq,excepted_endpoints,237
 rdoq,exceptions,11
-rdoq,hold_slack_ns,-0.019053
-rdoq,max_delays_ns,1.122
+rdoq,hold_slack_ns,-0.019
+rdoq,max_delays_ns,6.244
 rdoq,period_ns,1.122
 rdoq,power_mw,91.5141
-rdoq,setup_slack_ns,-0.039741
+rdoq,setup_slack_ns,-0.039827
 rdoq,synth_cells,120572
-rdoq,timed_endpoints,102281
+rdoq,timed_endpoints,102282
 rdoq,wire_length_um,866261
