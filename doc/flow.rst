@@ -431,7 +431,7 @@ Hold is repaired after the clock tree and in the ECO stage.
 The route stage runs the detailed router's first pass, which routes every
 net. A pass of the second layout took about an hour with eight threads and
 up to 45.8 GB, so ``scripts/swap.sh`` first adds a swap file under
-``/var/cache/rdoq`` where memory and swap together are below 64 GB. Only root
+``/var/cache/rdoq`` where memory and swap together are below 96 GB. Only root
 can add one, and without it the stage stops before the router starts. The
 ECO's route, on a routed database, needs more: 22.5 GB at 10% of its first
 pass with eight threads and 43 GB at 20% with thirteen, about the same under

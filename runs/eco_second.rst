@@ -131,7 +131,7 @@ Sign-off
 --------
 
 ``signoff run signoff/rdoq.toml --record -j 12`` on ``final.odb`` and
-``final.gds`` (flow at ``044df9c``, ``FINAL_INPUT = detail_route``), started
+``final.gds`` (flow at ``3d86eb3``, ``FINAL_INPUT = detail_route``), started
 at 02:19 and done in about an hour, beside ``make -k check-clock
 check-clock-fails check-slvt check-slvt-fails scan-sim xprop-sim views``:
 

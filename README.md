@@ -32,7 +32,7 @@ change needs a reason from a report, a review or a failing test.
 The first layout's figures are from the whole sign-off run on the flow at
 commit 5b8ad9b. The second layout's are from the whole sign-off run of this
 revision (`signoff run signoff/rdoq.toml --record -j 12` on `final.odb` and
-`final.gds` of the flow at commit 044df9c with `FINAL_INPUT = detail_route`,
+`final.gds` of the flow at commit 3d86eb3 (`FINAL_INPUT = detail_route`),
 record "ECO on the second layout": SIGNOFF OPEN, 19 passed, every failure on
 the pending list) and from the project's own checks on the same layout, each
 named in its row. The layout has one detailed-route pass, no ECO, and the
