@@ -11,7 +11,7 @@ stage = $(call stage_as,$(1),$(1))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 export BUMP_MAP = $(OUT)/bumps.csv
 
-.PHONY: all synth floorplan bumps bump-picture pdn ir-floorplan place scan detail-place cts scan-hold global-route detail-route eco eco2 eco-vt eco2-vt final
+.PHONY: all synth floorplan bumps bump-picture pdn ir-floorplan place scan detail-place cts scan-hold global-route route-repair detail-route route-vt eco eco2 eco3 eco-vt eco2-vt eco3-vt final
 .PHONY: congestion image image-routed worst-paths regrid
 .PHONY: signoff check-floorplan check-floorplan-fails early function ci clean
 
@@ -67,11 +67,15 @@ $(OUT)/detail_place.odb: $(OUT)/scan.odb flow/detail_place.tcl
 cts: $(OUT)/cts.odb
 scan-hold: $(OUT)/scan_hold.odb
 global-route: $(OUT)/global_route.odb
+route-repair: $(OUT)/route_repair.odb
 detail-route: $(OUT)/detail_route.odb
+route-vt: $(OUT)/route_vt.odb
 eco: $(OUT)/eco.odb
 eco2: $(OUT)/eco2.odb
 eco-vt: $(OUT)/eco_vt.odb
 eco2-vt: $(OUT)/eco2_vt.odb
+eco3: $(OUT)/eco3.odb
+eco3-vt: $(OUT)/eco3_vt.odb
 final: $(OUT)/final.odb
 
 $(OUT)/cts.odb: $(OUT)/detail_place.odb flow/cts.tcl
@@ -85,8 +89,12 @@ $(OUT)/global_route.odb: $(OUT)/scan_hold.odb flow/global_route.tcl
 	$(call stage,global_route)
 	head -8 $(OUT)/global_route_timing.txt
 
+$(OUT)/route_repair.odb: $(OUT)/global_route.odb flow/route_repair.tcl flow/repair.tcl
+	$(call stage,route_repair)
+	head -4 $(OUT)/route_repair_timing.txt
+
 # The detailed router needs more memory than some machines have, so swap is added first where it falls short.
-$(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/detail_route.tcl scripts/swap.sh
+$(OUT)/detail_route.odb: $(OUT)/$(ROUTE_INPUT).odb flow/detail_route.tcl scripts/swap.sh
 	scripts/swap.sh $(DETAIL_ROUTE_MEMORY_GB) $(SWAP_FILE)
 	$(MAKE) --no-print-directory THREADS=$(DETAIL_ROUTE_THREADS) detail-route-stage
 
@@ -94,12 +102,23 @@ $(OUT)/detail_route.odb: $(OUT)/global_route.odb flow/detail_route.tcl scripts/s
 detail-route-stage:
 	$(call stage,detail_route)
 
+# VT SWAP ON THE ROUTED DATABASE
+# Same footprints and pins, so every wire stays; timed on the route's extracted wires.
+$(OUT)/route_input.spef: $(OUT)/detail_route.odb flow/eco_extract.tcl
+	$(call eco_env,detail_route,route) $(call stage_as,eco_extract,route_extract)
+
+$(OUT)/route_vt.odb: $(OUT)/detail_route.odb $(OUT)/route_input.spef flow/eco_vt.tcl
+	$(call eco_env,detail_route,route_vt) ECO_SPEF=route_input.spef $(call stage_as,eco_vt,route_vt)
+	cat $(OUT)/route_vt_timing.txt
+
 # ECO ROUNDS
 # A round repairs a routed database on its extracted wires and routes the result again, and its files carry the
 # round's name. Each round destroys every signal wire, keeps the guides and routes the repaired database afresh
 # (ECO_ROUTE_REROUTE). The route starts from a copy of the repaired database, which a DRT-1231 stop rewrites (exit 3)
 # for the next try. A Vt swap follows each round: same footprints and pins, so every wire stays, timed on the
-# round's extracted wires (the next round's extraction).
+# round's extracted wires (the next round's extraction). The rounds are off the flow's path, which routes once
+# (FINAL_INPUT = route_vt); they made the layouts of the records "Full reroute of the ECO" and "Second ECO round,
+# routed afresh", and the third round's repair (eco3_place.odb) was run but not routed (record "Single-route flow").
 eco_env = ECO_FROM=$(1) ECO_NAME=$(2)
 define eco_route
 	scripts/swap.sh $(DETAIL_ROUTE_MEMORY_GB) $(SWAP_FILE)
@@ -116,7 +135,7 @@ endef
 $(OUT)/eco_input.spef: $(OUT)/detail_route.odb flow/eco_extract.tcl
 	$(call eco_env,detail_route,eco) $(call stage_as,eco_extract,eco_extract)
 
-$(OUT)/eco_place.odb: $(OUT)/detail_route.odb $(OUT)/eco_input.spef flow/eco.tcl
+$(OUT)/eco_place.odb: $(OUT)/detail_route.odb $(OUT)/eco_input.spef flow/eco.tcl flow/repair.tcl
 	$(call eco_env,detail_route,eco) $(call stage_as,eco,eco)
 	cat $(OUT)/eco_timing.txt
 
@@ -131,7 +150,7 @@ $(OUT)/eco_vt.odb: $(OUT)/eco.odb $(OUT)/eco2_input.spef flow/eco_vt.tcl
 	cat $(OUT)/eco_vt_timing.txt
 
 # Second round: repairs the first round's Vt-swapped database (the same wires as the first round's).
-$(OUT)/eco2_place.odb: $(OUT)/eco_vt.odb $(OUT)/eco2_input.spef flow/eco.tcl
+$(OUT)/eco2_place.odb: $(OUT)/eco_vt.odb $(OUT)/eco2_input.spef flow/eco.tcl flow/repair.tcl
 	$(call eco_env,eco_vt,eco2) $(call stage_as,eco,eco2)
 	cat $(OUT)/eco2_timing.txt
 
@@ -144,6 +163,21 @@ $(OUT)/eco3_input.spef: $(OUT)/eco2.odb flow/eco_extract.tcl
 $(OUT)/eco2_vt.odb: $(OUT)/eco2.odb $(OUT)/eco3_input.spef flow/eco_vt.tcl
 	$(call eco_env,eco2,eco2_vt) ECO_SPEF=eco3_input.spef $(call stage_as,eco_vt,eco2_vt)
 	cat $(OUT)/eco2_vt_timing.txt
+
+# Third round: repairs the second round's Vt-swapped database (the same wires as the second round's).
+$(OUT)/eco3_place.odb: $(OUT)/eco2_vt.odb $(OUT)/eco3_input.spef flow/eco.tcl flow/repair.tcl
+	$(call eco_env,eco2_vt,eco3) $(call stage_as,eco,eco3)
+	cat $(OUT)/eco3_timing.txt
+
+$(OUT)/eco3.odb: $(OUT)/eco3_place.odb flow/eco_route.tcl scripts/swap.sh
+	$(call eco_route,eco3,$(ECO_ROUTE_REROUTE))
+
+$(OUT)/eco4_input.spef: $(OUT)/eco3.odb flow/eco_extract.tcl
+	$(call eco_env,eco3,eco4) $(call stage_as,eco_extract,eco4_extract)
+
+$(OUT)/eco3_vt.odb: $(OUT)/eco3.odb $(OUT)/eco4_input.spef flow/eco_vt.tcl
+	$(call eco_env,eco3,eco3_vt) ECO_SPEF=eco4_input.spef $(call stage_as,eco_vt,eco3_vt)
+	cat $(OUT)/eco3_vt_timing.txt
 
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/$(FINAL_INPUT).odb flow/final.tcl
 	$(call stage,final)
@@ -186,9 +220,17 @@ OWN_CHECKS = check-floorplan check-floorplan-fails check-clock check-clock-fails
 	check-macro-pins check-macro-pins-fails scan-sim scan-sim-fails xprop-sim xprop-sim-fails views views-fails \
 	bench-clocking bench-clocking-fails
 
+# The sign-off run and the own checks run side by side, on SIGNOFF_JOBS and OWN_CHECK_JOBS cores; the target fails
+# when either fails, after both have ended.
+SIGNOFF_JOBS = 11
+OWN_CHECK_JOBS = 4
 signoff: $(OUT)/final.odb $(OUT)/final.gds signoff/rdoq.power.toml
-	signoff run signoff/rdoq.toml --out build/signoff/rdoq
-	$(MAKE) -k $(OWN_CHECKS)
+	signoff run signoff/rdoq.toml --out build/signoff/rdoq -j $(SIGNOFF_JOBS) > $(OUT)/signoff_run.log 2>&1 & \
+	run=$$!; \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) $(OWN_CHECKS); own=$$?; \
+	wait $$run; verdict=$$?; \
+	grep -E "^(PASS|OPEN|FAIL|N/A|ERROR|SIGNOFF|figures)" $(OUT)/signoff_run.log; \
+	test $$verdict -eq 0 && test $$own -eq 0
 
 # CHECKS
 # The floorplan check holds the flow's settings and the placed design to the specification's floorplan and scan targets.

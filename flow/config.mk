@@ -4,7 +4,7 @@ LANES ?= 2
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 MACROS = fakeram7_256x256 fakeram_256x128 fakeram7_128x64
-THREADS ?= 4
+THREADS ?= 8
 
 # LIBRARIES
 # The first threshold flavour gives the flops, ties and clock buffers.
@@ -151,23 +151,31 @@ export CLOCK_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_
 export MACRO_CLOCK_BUFFER MACRO_CLOCK_EARLY MACRO_BUFFER_DELAY MACRO_CLOCK_PS_PER_UM MACRO_CLOCK_ROUNDS MACRO_CLOCK_TOLERANCE
 
 # DETAILED ROUTE
-# The route stage runs the router's first pass (numbered 0), which routes every net; the ECO stage's route repairs
-# what that pass left. A pass of the second layout took about an hour with 8 threads and peaked at 45.8 GB, so swap
-# is added up to DETAIL_ROUTE_MEMORY_GB.
-DETAIL_ROUTE_PASSES = 0
+# The flow routes in detail once. The stage before it (flow/route_repair.tcl) makes the ECO rounds' repairs on the
+# global route's estimate with ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN, which cover the step from that estimate to
+# the extracted wires; the route stage then routes the repaired database (ROUTE_INPUT) to no violation, up to the
+# pass numbered DETAIL_ROUTE_PASSES, and a Vt swap on its extracted wires follows (FINAL_INPUT = route_vt). The ECO
+# rounds' whole reroutes took 2 h 05 to 2 h 21 min at 12 and 13 threads and peaked at 47.8 GB, so swap is added up
+# to DETAIL_ROUTE_MEMORY_GB.
+ROUTE_INPUT = route_repair
+ROUTE_SETUP_MARGIN = 10
+ROUTE_HOLD_MARGIN = 15
+DETAIL_ROUTE_PASSES = 64
 DETAIL_ROUTE_MEMORY_GB = 96
-DETAIL_ROUTE_THREADS = 8
+DETAIL_ROUTE_THREADS = 13
 ECO_ROUTE_THREADS = 13
 SWAP_FILE = /var/cache/rdoq/swapfile
 # ECO
-# The ECO stage repairs setup, hold, the scan_en slew and the clock pins' slew on the extracted routed database.
+# An ECO round repairs setup, hold, the scan_en slew and the clock pins' slew on the extracted routed database.
 # Its detailed route then destroys every signal wire, keeps the guides and routes the repaired database afresh up
 # to the pass numbered ECO_ROUTE_PASSES (ECO_ROUTE_REROUTE = all). Rerouting only the changed nets left the router's
 # passes 0 to 2 as long as full passes and stopped it with DRT-1231 in every try (record "ECO on the second
 # layout"). A DRT-1231 stop costs the named nets' wires and a new try, at most ECO_ROUTE_TRIES. The margins cover
 # the change from the first route's wires to the new ones. Clock pins are held to ECO_CLOCK_SLEW_PS at TT
-# (sign-off's is 60 ps). Each round ends in a Vt swap, and the final stage reads the second round's.
-FINAL_INPUT = eco2_vt
+# (sign-off's is 60 ps). The rounds are not on the flow's path since the flow routes once; they repaired the layouts
+# of the records "Full reroute of the ECO" and "Second ECO round, routed afresh" (FINAL_INPUT = eco_vt, eco2_vt), and
+# stay for a repair that the swap cannot make.
+FINAL_INPUT = route_vt
 ECO_ROUTE_PASSES = 64
 ECO_ROUTE_REROUTE = all
 ECO_ROUTE_TRIES = 8
@@ -186,7 +194,7 @@ export FINAL_INPUT ECO_ROUTE_PASSES ECO_ROUTE_REROUTE ECO_ROUTE_TRIES ECO_SETUP_
 export ECO_TIE_SEPARATION_UM ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_SLEW_LIMIT_PS
 export ECO_CLOCK_SLEW_PS ECO_CLOCK_MOVE_UM ECO_CLOCK_BUFFERS
 
-export DETAIL_ROUTE_PASSES DETAIL_ROUTE_THREADS ECO_ROUTE_THREADS
+export DETAIL_ROUTE_PASSES DETAIL_ROUTE_THREADS ECO_ROUTE_THREADS ROUTE_INPUT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
 
 # FILL
 # Every threshold flavour has its own fillers, because a gap takes the implant of the cells beside it.

@@ -1,4 +1,6 @@
-set input $::env(OUT)/global_route.odb
+# The route stage routes the repaired database (ROUTE_INPUT) to no violation, or to the pass numbered
+# DETAIL_ROUTE_PASSES.
+set input $::env(OUT)/$::env(ROUTE_INPUT).odb
 set tree_built 1
 source flow/load.tcl
 
@@ -66,6 +68,10 @@ foreach net $trunk {
 }
 
 # DETAILED ROUTE
+# The router writes the database after each pass, so that a run stopped from outside keeps its last pass.
+file mkdir $::env(OUT)/detail_route_passes
+detailed_route_debug -snapshot_dir $::env(OUT)/detail_route_passes
+set_debug_level DRT snapshot 1
 detailed_route \
   -droute_end_iter $::env(DETAIL_ROUTE_PASSES) \
   -output_drc $::env(OUT)/detail_route_drc.rpt \

@@ -105,13 +105,15 @@ puts "[llength $drivers] drivers of nets near the slew limit, $stronger of them 
 set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
 
 # SETUP
-# Cells on failing setup paths take SLVT, unless the swap makes hold worse anywhere.
+# Cells on setup paths with less than ECO_SETUP_MARGIN of slack take SLVT, unless the swap makes hold worse anywhere.
+# find_timing_paths reads the margin in the constraints' unit (ps), the slack commands give seconds. In the ECO
+# rounds' swaps the margin went to find_timing_paths in seconds, so only failing paths were taken.
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
 set faster 0
 set refused 0
 for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   set swapped 0
-  foreach inst [path_cells max $setup_margin] {
+  foreach inst [path_cells max $::env(ECO_SETUP_MARGIN)] {
     set master [twin $inst SL]
     if {$master eq "NULL"} continue
     set old [$inst getMaster]
