@@ -89,9 +89,12 @@ $(OUT)/global_route.odb: $(OUT)/scan_hold.odb flow/global_route.tcl
 	$(call stage,global_route)
 	head -8 $(OUT)/global_route_timing.txt
 
+# Three sessions (flow/route_repair.tcl says why).
 $(OUT)/route_repair.odb: $(OUT)/global_route.odb flow/route_repair.tcl flow/repair.tcl
-	$(call stage,route_repair)
-	head -4 $(OUT)/route_repair_timing.txt
+	ROUTE_REPAIR_STEP=edits $(call stage_as,route_repair,route_repair_edits)
+	ROUTE_REPAIR_STEP=setup $(call stage_as,route_repair,route_repair_setup)
+	ROUTE_REPAIR_STEP=hold $(call stage_as,route_repair,route_repair_hold)
+	head -4 $(OUT)/route_repair_setup_timing.txt $(OUT)/route_repair_hold_timing.txt
 
 # The detailed router needs more memory than some machines have, so swap is added first where it falls short.
 $(OUT)/detail_route.odb: $(OUT)/$(ROUTE_INPUT).odb flow/detail_route.tcl scripts/swap.sh

@@ -1,6 +1,6 @@
 # Design repairs shared by the stage before detailed routing (flow/route_repair.tcl) and the ECO rounds on a routed
-# database (flow/eco.tcl). Each runs on the parasitics that its stage has loaded, with the corners SS, TT and FF,
-# inside an incremental global route. NAME names the stage's report files.
+# database (flow/eco.tcl). Each runs on the parasitics that its stage has loaded, with the corners SS, TT and FF.
+# NAME names the stage's report files.
 
 # CLOCK LEAVES
 # Sign-off holds every clock pin to ECO_CLOCK_SLEW_PS plus a margin at TT. A tree buffer whose sinks miss that
@@ -17,7 +17,8 @@ proc tt_slew {pin} {
   return $worst
 }
 
-proc repair_clock_leaves {} {
+# The actions are found first and applied after, so that a stage can time the design before it edits it.
+proc clock_leaf_actions {} {
   set block [ord::get_db_block]
   set drivers [dict create]
   foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
@@ -27,6 +28,7 @@ proc repair_clock_leaves {} {
     dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
   }
   set ladder $::env(ECO_CLOCK_BUFFERS)
+  set actions {}
   dict for {name sinks} $drivers {
     set inst [sta::sta_to_db_inst [get_cells $name]]
     set master [[$inst getMaster] getName]
@@ -46,19 +48,36 @@ proc repair_clock_leaves {} {
     set x [expr {round($x / double($n))}]
     set y [expr {round($y / double($n))}]
     set distance [expr {(abs($x - $bx) + abs($y - $by)) / double([$block getDbUnitsPerMicron])}]
+    set what "clock buffer $name ($master, [llength $sinks] sinks over the limit)"
     if {$distance > $::env(ECO_CLOCK_MOVE_UM)} {
-      $inst setPlacementStatus PLACED
-      $inst setLocation $x $y
-      puts "clock buffer $name ($master, [llength $sinks] sinks over the limit) moved [format %.1f $distance] um to its sinks"
+      lappend actions [list $inst move [list $x $y] "$what moved [format %.1f $distance] um to its sinks"]
     } elseif {[set step [lsearch $ladder $master]] >= 0 && $step + 1 < [llength $ladder]} {
-      $inst setPlacementStatus PLACED
-      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
-      puts "clock buffer $name ($master, [llength $sinks] sinks over the limit) resized to [lindex $ladder [expr {$step + 1}]]"
+      set larger [lindex $ladder [expr {$step + 1}]]
+      lappend actions [list $inst resize $larger "$what resized to $larger"]
     } else {
-      puts "clock buffer $name ($master, [llength $sinks] sinks over the limit) left: no larger buffer in the ladder"
+      lappend actions [list $inst none {} "$what left: no larger buffer in the ladder"]
     }
   }
   puts "[dict size $drivers] clock buffers with sinks over $::env(ECO_CLOCK_SLEW_PS) ps at TT"
+  return $actions
+}
+
+proc apply_clock_leaf_actions {actions} {
+  foreach action $actions {
+    lassign $action inst kind value message
+    if {$kind eq "move"} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation {*}$value
+    } elseif {$kind eq "resize"} {
+      $inst setPlacementStatus PLACED
+      $inst swapMaster [[ord::get_db] findMaster $value]
+    }
+    puts $message
+  }
+}
+
+proc repair_clock_leaves {} {
+  apply_clock_leaf_actions [clock_leaf_actions]
 }
 
 # TIE CELLS
@@ -98,14 +117,15 @@ proc slew_violators {name} {
 # loads of each such net with a pin within ECO_SLEW_MARGIN percent of the slew limit are split by place into groups
 # of ECO_SPLIT_LOADS, and each group gets a buffer of its own at its centre. Nets that only came near the limit were
 # left whole in the second ECO round and went over it on their new wires.
-proc repair_electrical {name} {
-  set block [ord::get_db_block]
+proc free_scan_enable {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_input_delay -clock clk 0 [get_ports {scan_en test_mode}]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+}
 
+# The nets to split, each with its loads, found by timing only: a pin within MARGIN percent of the slew limit.
+proc wide_nets {name margin} {
   set wide [dict create]
-  set_max_transition [expr {$::env(ECO_SLEW_LIMIT_PS) * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}] [current_design]
+  set_max_transition [expr {$::env(ECO_SLEW_LIMIT_PS) * (100 - $margin) / 100.0}] [current_design]
   set near [slew_violators $name]
   set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
   foreach pin_name $near {
@@ -119,6 +139,11 @@ proc repair_electrical {name} {
       dict set wide $net $loads
     }
   }
+  return $wide
+}
+
+proc split_wide_nets {name wide} {
+  set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
   set split 0
   dict for {net loads} $wide {
@@ -155,6 +180,13 @@ proc repair_electrical {name} {
     puts "net [$net getName]: [llength $loads] loads split into $groups groups"
   }
   puts "[dict size $wide] wide nets, $split buffers"
+}
+
+# The whole electrical repair in one session, on parasitics read from a SPEF (the ECO rounds).
+proc repair_electrical {name} {
+  free_scan_enable
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  split_wide_nets $name [wide_nets $name $::env(ECO_SLEW_MARGIN)]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   read_constraints func
   puts "after the design repair: [llength [slew_violators $name]] pins over the slew limit"
