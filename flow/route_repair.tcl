@@ -66,10 +66,13 @@ switch $step {
   hold {
     # HOLD
     # Hold repair on the global route's estimate creates an incremental global route of its own, and inside one it
-    # ran for over 20 minutes without one pass on this design (flow notes). Hold paths are short, so this repair
-    # times them on the placement's estimate; the whole design is then routed globally again, which gives every new
-    # net its guides, and the result is reported on the global route's estimate.
-    estimate_parasitics -placement
+    # ran for over 20 minutes without one pass on this design (flow notes). So the nets keep the global route's
+    # estimate while the source is set to placement: the repair then times every existing net on its global route
+    # and each net that it adds on the placement's estimate. Repaired on the placement's estimate alone, setup fell
+    # from +10 ps to -43 ps on the global route's. The whole design is then routed globally again, which gives every
+    # new net its guides.
+    estimate_parasitics -global_routing
+    est::set_parasitics_src placement
     report_worst_slack -max > $report
     report_worst_slack -min >> $report
     repair_hold $::env(ROUTE_HOLD_MARGIN)
