@@ -118,9 +118,9 @@ Most statuses come from three runs:
        counted at their stated figures.
      - floorplan IR record in ``runs/``; sign-off ``ir`` with the bump map
      - sign-off ``ir`` passes on the grid now built (M5 straps at 10.8 um):
-       1.68% VDD and 1.57% VSS against 2.4% at the workload, with the macros
-       at their stated figures, in the whole sign-off run of the second ECO
-       round's layout (record "Second ECO round, routed afresh"). The first
+       1.682% VDD and 1.568% VSS against 2.4% at the workload, with the
+       macros at their stated figures, in the release 1.0 run (record
+       "Single-route flow"), as on the second ECO round's layout. The first
        layout, with M5 straps at 5.4 um, read 0.90% VDD and 1.02% VSS.
    * - DR-10
      - medium
@@ -134,8 +134,9 @@ Most statuses come from three runs:
        (``make cts`` of the flow at 5b8ad9b, ``cts_macro_clocks.txt``), and
        hold fails at SS, TT and FF in the whole sign-off run. At FF 849
        endpoints miss, 846 of them scan inputs and three of them data inputs
-       of the coefficient macros. No run with the 20 ps aim has been
-       recorded yet.
+       of the coefficient macros. With the 20 ps aim, hold passes at SS, TT
+       and FF in the release 1.0 run (+25.8, +14.6 and +1.6 ps, record
+       "Single-route flow"), as in the whole runs of the two ECO rounds.
    * - DR-11
      - low
      - The trellis registers more flip-flops than estimated.

@@ -426,91 +426,90 @@ router's first pass then ended with 55,000 violations, mostly on M2 and M3.
 The global route stage repairs electrical rules and setup on the routed
 wires, inside an incremental global route. It does not repair hold, because
 that repair ran for over 20 minutes without finishing one pass on this design.
-Hold is repaired after the clock tree and in the ECO stage.
+Hold is repaired after the clock tree and before the route.
 
-The route stage runs the detailed router's first pass, which routes every
-net and gives the ECO stage its extracted wires. A pass of the second layout
-took about an hour with eight threads and up to 45.8 GB, and a whole route
-with twelve threads peaked at 47.6 GB, so ``scripts/swap.sh`` first adds a
-swap file under ``/var/cache/rdoq`` where memory and swap together are below
-96 GB (``DETAIL_ROUTE_MEMORY_GB``). Only root can add one, and without it the
-stage stops before the router starts. The router keeps each finished work
-unit until its batch ends, a quarter of the die in the first pass, so its
-memory follows the batch more than the thread count. The route stage runs
-with eight threads and the ECO's route with thirteen
-(``DETAIL_ROUTE_THREADS``, ``ECO_ROUTE_THREADS``), each pinned, since the
-router's result can depend on it.
+The flow routes in detail once. Until the record "Single-route flow" it
+ran the router three times (the route stage's single pass, then two ECO
+rounds that each destroyed every wire and routed the repaired database
+afresh), about nine hours from a clean checkout. The repairs that those
+rounds made on routed wires are now made before the route, on the global
+route's estimate, by ``flow/route_repair.tcl`` (``make route-repair``) at
+SS, TT and FF together:
 
-The ECO stage (``flow/eco.tcl``) reads a routed database and the
-parasitics extracted from it, and repairs at the three corners inside an
-incremental global route, in this order:
-
-- Clock pins over 55 ps at TT (sign-off allows 60 ps). A leaf buffer more than
-  20 um from the centre of its sinks moves there, and any other takes the next
-  drive in ``ECO_CLOCK_BUFFERS``. The tree builder left one gated leaf buffer
-  71 um from its eleven registers.
 - Tie cells. Synthesis maps each constant to one tie cell a module, and one
   tie-low net reached 129 inputs of a lane's rate unit, 431 ps of slew once
   routed. Each load gets a tie cell of its own beside it
   (``repair_tie_fanout``).
-- Slew, with the case analysis on ``scan_en`` and ``test_mode`` taken off, so
-  that the gate clones' SE pins are seen, and with a 10% margin.
-- Wide nets. ``repair_design`` could not rebuffer three buffered nets of 41
-  to 87 loads spread over up to 50 um (``RSZ-0075``). Where a net of more than
-  ``ECO_SPLIT_LOADS`` (12) loads still has a pin over the limit, its loads are
-  split by place into groups of up to 12, each behind its own
-  ``ECO_SPLIT_BUFFER`` at the group's centre, and the slew repair runs again.
-- Setup and then hold, with 10 ps and 12 ps of margin
-  (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``).
+- Slew, with the case analysis on ``scan_en`` and ``test_mode`` taken off,
+  so that the gate clones' SE pins are seen, and with a 10% margin
+  (``ECO_SLEW_MARGIN``).
+- Wide nets. ``repair_design`` leaves some buffered nets of 40 to 96 loads
+  spread over up to 50 um, which went over the limit once routed. Where a
+  net of more than ``ECO_SPLIT_LOADS`` (12) loads has a pin within
+  ``ROUTE_SPLIT_MARGIN`` (25%) of the limit, its loads are split by place
+  into groups of up to 12, each behind its own ``ECO_SPLIT_BUFFER`` at the
+  group's centre.
+- Clock pins over 55 ps at TT (sign-off allows 60 ps). A leaf buffer more
+  than 20 um from the centre of its sinks moves there, and any other takes
+  the next drive in ``ECO_CLOCK_BUFFERS``. The tree builder left one gated
+  leaf buffer 71 um from its eleven registers.
+- Slew again, then setup with 10 ps of margin (``ROUTE_SETUP_MARGIN``),
+  inside an incremental global route.
+- Hold with 15 ps of margin (``ROUTE_HOLD_MARGIN``) on the placement's
+  estimate, since hold repair on the global route's estimate ran for over
+  20 minutes without a pass; then a new global route gives every net its
+  guides.
 
-The extraction runs in a session of its own (``flow/eco_extract.tcl``),
-because ``extract_parasitics`` rewrites the wires of the database that it
-reads and drops the router's patches. A first ECO wrote its database after
-extracting in the same session, and its route then found 1.7 million
-violations in the first 30% of the die.
+The stage runs in three OpenROAD sessions (``edits``, ``setup``, ``hold``).
+Once parasitics are estimated, every edit made outside a resizer command
+marks nets as stale, nothing clears the mark, and the resizer's next
+command stops with ``EST-0104``; each session therefore times and repairs
+before it edits. ``repair_tie_fanout`` needs the detailed placer's grid,
+which its first run builds, and stopped with SIGFPE without it.
 
-Placed cells are locked, so that only new, resized and moved cells are
-legalized. The stage records every signal net's pins beforehand, and a net
-loses its wires only where its pins changed or one of its cells was
-resized or moved. The global route then gives those nets guides again.
+The route stage (``flow/detail_route.tcl``) routes the repaired database
+(``ROUTE_INPUT``) until no violation is left or the pass numbered
+``DETAIL_ROUTE_PASSES`` (64) ends, with 13 threads
+(``DETAIL_ROUTE_THREADS``), pinned, since the router's result can depend on
+it. A whole route peaked at 47.8 GB, so ``scripts/swap.sh`` first adds a swap
+file under ``/var/cache/rdoq`` where memory and swap together are below
+96 GB (``DETAIL_ROUTE_MEMORY_GB``). Only root can add one, and without it
+the stage stops before the router starts. The router writes the database
+after each pass (``detail_route_passes/``), so that a run stopped from
+outside keeps its last pass.
 
-The ECO runs in two rounds, each with its own files (``eco_*``, ``eco2_*``).
-The first repairs the route stage's database, and its detailed route
-(``flow/eco_route.tcl``) destroys every signal wire, keeps the guides and
-routes the whole database to the end (``ECO_ROUTE_REROUTE = all``). Keeping
-the unchanged wires did not work after a single route pass: the router's
-first three passes then route only the nets without wires, yet each checks
-the whole die and takes as long as a full pass, its repair of the first
-pass's violations starts with the fourth, and it stopped with ``DRT-1231``
-on pins beside new cells in every try (record "ECO on the second layout").
-Routed afresh, the first round met no ``DRT-1231`` and ended with no
-violation after seven passes in 2 h 21 min (record "Full reroute of the
-ECO").
+The route's wires are extracted in a session of their own
+(``flow/eco_extract.tcl``, ``route_input.spef``), because
+``extract_parasitics`` rewrites the wires of the database that it reads and
+drops the router's patches. A first ECO wrote its database after extracting
+in the same session, and its route then found 1.7 million violations in the
+first 30% of the die.
 
-Setup and hold left after a round are closed without routing by a Vt swap
-(``flow/eco_vt.tcl``, ``make eco-vt`` and ``make eco2-vt``), timed on the
-round's extracted wires. A Vt twin has the same footprint and pins, so the
-stage keeps every wire. Cells on setup paths under the setup margin take
-SLVT unless the hold TNS gets worse, and cells on failing hold paths step to
-a slower flavour unless setup gets worse. Scan flip-flops may swap, although
-``SDF*`` stays on the dont-use list for synthesis; clock gates and latches
-keep their flavour.
+Setup, hold and slew left after the route are closed without routing by a
+Vt swap (``flow/eco_vt.tcl``, ``make route-vt``), timed on the extracted
+wires, read once for each corner. A Vt twin has the same footprint and
+pins, so the stage keeps every wire. Drivers of nets with a pin within 10%
+of the slew limit take SLVT; cells on setup paths under the setup margin
+(``ECO_SETUP_MARGIN``, 10 ps) take SLVT unless the hold TNS gets worse; and
+cells on failing hold paths step to a slower flavour unless setup gets
+worse. Scan flip-flops may swap, although ``SDF*`` stays on the dont-use
+list for synthesis; clock gates and latches keep their flavour. The final
+stage reads the swap's database (``FINAL_INPUT = route_vt``).
 
-The second round repairs the first round's Vt-swapped database on the same
-extracted wires, where the nets that the first round had only estimated were
-up to 55 ps slower and 123 pins missed the slew limit, and it is routed
-afresh in the same way. Rerouting only its changed nets had stopped twice
-with ``DRT-1231``, once in pass 2 after 1 h 40 min (record "Full reroute of
-the ECO"). The final stage reads the second round's Vt swap
-(``FINAL_INPUT = eco2_vt``).
-
-Where the router stops with ``DRT-1231`` (a data, scan or enable pin of a
-flip-flop without an access point), the stage clears those nets' wires,
-writes the database back to its input and exits with 3, and the Makefile
-runs it again, up to ``ECO_ROUTE_TRIES`` times. The stage writes the
-database after each pass (``eco_passes/``, ``eco2_passes/``), so that a run
-stopped from outside keeps its last pass. The final stage reads the database
-named by ``FINAL_INPUT``.
+The ECO rounds (``flow/eco.tcl``, ``flow/eco_route.tcl``, ``make eco``,
+``eco2``, ``eco3``) stay in the Makefile, off the flow's path, for a repair
+that the swap cannot make. A round repairs a routed database on its
+extracted wires with the same repairs, then destroys every signal wire,
+keeps the guides and routes the whole database again
+(``ECO_ROUTE_REROUTE = all``). Keeping the unchanged wires did not work:
+the router's first three passes then route only the nets without wires, yet
+each checks the whole die and takes as long as a full pass, and it stopped
+with ``DRT-1231`` on pins beside new cells in every try (record "ECO on the
+second layout"). A ``DRT-1231`` stop clears those nets' wires, writes the
+database back to its input and exits with 3, and the Makefile runs the
+route again, up to ``ECO_ROUTE_TRIES`` times. Until the record
+"Single-route flow" the rounds read their SPEF once for three corners, and
+so repaired TT and FF on the slow corner's values.
 
 The router has no layer range for single nets. Before detailed routing, the
 guides of the clock trunk (the pin buffer's net and the first level of the
@@ -638,8 +637,8 @@ cells.
 orientations and chain count break the targets, and passes only when the
 script rejects each of them.
 
-On the final layout, ``make signoff`` runs the whole sign-off and then these
-checks of our own, each also on an input that it must reject:
+On the final layout, ``make signoff`` runs the whole sign-off and, beside
+it, these checks of our own, each also on an input that it must reject:
 
 .. list-table::
    :header-rows: 1

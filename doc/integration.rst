@@ -11,8 +11,8 @@ these notes give what the chip needs to place, clock, supply and test it.
 
 The block is not signed off. Pin positions below come from the first routed
 layout (flow at commit 5b8ad9b on the RTL of 4359f05), whose pin constraints
-the second layout keeps. Clock and drop figures come from the second layout
-(flow at 86edbde, record "Second layout sign-off run"), unless a row names
+every later layout keeps. Clock, drop and view figures come from the release
+1.0 layout (flow at deb9774, record "Single-route flow"), unless a row names
 another run.
 
 Outline and pins
@@ -87,7 +87,7 @@ counters is held still while the APB side takes it (plan, section "Clocks,
 resets and test").
 
 The figures are from ``make check-clock`` on ``final.odb`` with ``final.spef``,
-the layout of the record "Second ECO round, routed afresh".
+the release 1.0 layout (record "Single-route flow").
 The specification's limits are 350 ps insertion delay and 80 ps skew, binding
 at SS.
 
@@ -100,20 +100,20 @@ at SS.
      - skew, all sinks
      - skew, registers alone
    * - SS
-     - 370.7 ps (miss)
-     - 334.1 ps
-     - 77.2 ps
-     - 77.2 ps
+     - 369.4 ps (miss)
+     - 335.0 ps
+     - 74.5 ps
+     - 74.5 ps
    * - TT
-     - 294.7 ps
-     - 262.4 ps
-     - 67.6 ps
-     - 64.5 ps
+     - 293.6 ps
+     - 263.2 ps
+     - 62.4 ps
+     - 62.4 ps
    * - FF
-     - 252.5 ps
-     - 223.2 ps
-     - 62.0 ps
-     - 57.3 ps
+     - 251.5 ps
+     - 223.9 ps
+     - 57.0 ps
+     - 55.7 ps
 
 The figures are from ``make check-clock`` on ``final.spef``. The macro clock
 pins are taken off the tree and fed about 20 ps ahead of the mean register
@@ -268,6 +268,14 @@ at integration.
      - VDD
      - VSS
      - run
+   * - release 1.0 layout, peak workload (91.68 mW at TT)
+     - 1.682% (11.8 mV), worst at lane 0's table macro (75.0, 51.3 um)
+     - 1.568% (11.0 mV), same place
+     - sign-off ``ir``, record "Single-route flow"
+   * - same, scaled linearly to 1.25 times the power (not measured)
+     - 2.10%
+     - 1.96%
+     - from the row above
    * - second layout with 2 um M9 straps, peak workload (91.5 mW at TT)
      - 1.68% (11.8 mV), worst at lane 0's table macro
      - 1.57% (11.0 mV), same place
@@ -310,26 +318,27 @@ Views
 - ``rdoq_func.sdc`` and ``rdoq_shift.sdc``, the constraints of each mode.
 
 The views need the whole flow first (``make final``), which takes hours.
-They were built from the layout of the record "Second ECO round, routed
-afresh" and read back: the abstract under a top that holds one instance, the
-netlists and each mode's constraints on their own. The SS model agrees with
-the flat block's port timing within 5 ps. The TT and FF models give the
-latest arrival of the ``scan_*`` outputs 5.2 ps and 6.1 ps earlier than the
-flat block, because the scan output buffers drive long port wires, which a
-model lumps onto its pins, so the chip should give the scan outputs 7 ps
-more setup margin at TT and FF.
+They were built from the release 1.0 layout (record "Single-route flow")
+and read back: the abstract under a top that holds one instance, the
+netlists and each mode's constraints on their own. Every port group of each
+model agrees with the flat block's port timing within 1.7 ps, except the
+latest arrival of the ``scan_*`` outputs, which the SS, TT and FF models give
+12.9, 14.7 and 15.8 ps earlier than the flat block, because the scan output
+buffers drive long port wires, which a model lumps onto its pins. The chip
+should give the scan outputs 16 ps more setup margin than the models show.
 
 Open items
 ----------
 
-- Slew passes at SS, but 4 pins at TT and 25 at FF are over the 320 ps
-  limit (worst 345 ps), on two buffered nets of 52 and 75 loads; the repair
-  needs new cells and routing.
+- Slew: 7 pins at SS are over the 320 ps limit (worst 348.5 ps), on three
+  nets of the output unit behind a hold buffer and two ``AO22x1`` gates;
+  TT and FF pass. The repair needs larger cells and routing.
 - The sign-off deck marks 46 M4 spacings inside the kit's SRAM abstracts,
   between a signal pin and the macro's own supply pin; the block's own M4
   keeps its spacing to the macros' supply pins (``make check-macro-pins``).
-- Insertion delay at SS (370.7 ps) misses 350 ps.
-- Setup and hold pass with 12.9 ps at SS and 9.4 ps at FF.
+- Insertion delay at SS (369.4 ps) misses 350 ps.
+- Setup and hold pass with 11.8 ps at SS and 1.6 ps at FF.
+- The timing models read the ``scan_*`` outputs up to 15.8 ps early.
 - The mutant check catches 25 of 30 general mutants against a bar of 26.
 - Mixed streams run at 0.55 coefficients per lane per cycle against the 0.99
   goal (review item DR-12).

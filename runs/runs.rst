@@ -213,3 +213,47 @@ something are beside this file.
      - wires of the row above; 46 sign-off DRC markers
      - 21,806 (sign-off)
      - "Second ECO round, routed afresh"
+   * - third ECO round's repair on the second round's layout, SPEF read
+       for each corner; not routed
+     - 2
+     - ECO repair
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - 128 cells added
+     - "Single-route flow"
+   * - repair before the route, tried on the second layout's global route
+       (wide nets at 10%, hold on the placement's estimate)
+     - 2
+     - route repair
+     - -30.0 (global route's estimate)
+     - -267
+     - +3.1
+     - 0
+     - not run
+     - 431 cells added by the hold session
+     - "Single-route flow"
+   * - same, hold with existing nets on their global routes
+     - 2
+     - route repair
+     - -0.1 (global route's estimate)
+     - -0.1
+     - +3.7
+     - 0
+     - not run
+     - 564 cells added by the hold session
+     - "Single-route flow"
+   * - single-route flow from a clean checkout (release 1.0, flow at
+       deb9774): repair before the route, one route, Vt swap
+     - 2
+     - final, GDS, whole sign-off run (SIGNOFF OPEN, 23 passed)
+     - +11.8 (sign-off)
+     - 0
+     - +1.6 (FF, sign-off)
+     - 0
+     - 0 router violations after 7 passes (2 h 02 min, 13 threads,
+       47.8 GB); 46 sign-off DRC markers
+     - 21,906 (sign-off)
+     - "Single-route flow"

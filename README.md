@@ -10,18 +10,16 @@ lanes (each running two interleaved units) and eight SRAM macros.
 
 ![routed layout](doc/figures/routed.png)
 
-The design is **not signed off**. This revision carries the second layout
-of the frozen RTL (logic strips in the macro band, M5 straps at the pitch
-that the drop budget allows, SLVT clock gates cloned to one leaf cluster
-each, hold repair with the kit's hold buffers) with the grid's M9 straps at
-the kit's 2 um maximum width. Two ECO rounds repaired it on extracted
-wires, each routed afresh to no router violation and followed by a Vt swap
-on the routed database (records "Full reroute of the ECO" and "Second ECO
-round, routed afresh"). Slack, routing, LVS, the clock checks and slew at
-SS pass at sign-off. Open are slew on 4 pins at TT and 25 at FF, the
-insertion delay at SS, the mutant bar, the mixed-stream rate and two
-`tool:` items (DRC markers inside the kit's SRAM abstracts, and the `rtl`
-check's random runs). Every sign-off miss stands in `signoff/pending`.
+The design is **not signed off**. Release 1.0 is this layout: the flow
+routes in detail once, after a repair stage on the global route's estimate,
+and a Vt swap on the extracted wires closes setup (record "Single-route
+flow"). One `make signoff` from a clean checkout built it and judged it:
+`signoff run` says SIGNOFF OPEN, 23 passed. Setup, hold at every corner,
+routing, LVS, the clock checks, IR drop and slew at TT and FF pass at
+sign-off. Open are slew on 7 pins at SS, the insertion delay at SS, the
+timing models' `scan_*` outputs, the mutant bar, the mixed-stream rate and
+two `tool:` items (DRC markers inside the kit's SRAM abstracts, and the
+`rtl` check's random runs). Every sign-off miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -32,46 +30,46 @@ change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The first layout's figures are from the whole sign-off run on the flow at
-commit 5b8ad9b. The second layout's are from the whole sign-off run of
-commit a2363ba (one detailed-route pass, no ECO, record "ECO on the second
-layout"). The first ECO round's come from the run on 4c02d50 (record "Full
-reroute of the ECO"). The last column is this revision's layout: the second
-ECO round routed afresh, then its Vt swap (`FINAL_INPUT = eco2_vt`), from
-`signoff run signoff/rdoq.toml --record -j 12` on the flow at commit
-e50f48a and from the project's own checks on the same layout, each named in
-its row (record "Second ECO round, routed afresh").
+Every figure comes from one `make signoff` on a clean checkout of the flow
+at commit deb9774 (record "Single-route flow", section "Clean-checkout
+run"): `signoff run signoff/rdoq.toml -j 11` judged the layout, and the
+project's own checks ran on it. The earlier layouts' figures are in the
+record "Earlier layouts".
 
-| target | specification | first layout | second layout, one pass | first ECO round, rerouted, Vt swap | second ECO round, rerouted, Vt swap | run (last column) |
-|---|---|---|---|---|---|---|
-| lane throughput, peak workload | at least 0.99 | 1.0031 | 1.0031 | 1.0031 | 1.0031 | sign-off `bench` |
-| mixed stream throughput | at least 0.99 | 0.5458 (miss) | 0.5458 (miss) | 0.5458 (miss), best trial 0.9451 | 0.5458 (miss), best trial 0.9451 | sign-off `bench`, record "Mixed-stream throughput" |
-| setup at SS 0.63 V 100 C | 1.122 ns | -48.3 ps (miss) | -39.8 ps (miss) | +0.1 ps (setup slack at SS; first round alone -44.1 ps) | +12.9 ps | sign-off `slack` |
-| hold at SS, TT, FF | no negative slack | -17.8, -28.3, -31.8 ps (miss) | pass, -8.4, -19.0 ps (miss) | +21.6, +8.6, +0.3 ps | +30.8, +21.6, +9.4 ps | same |
-| insertion delay at SS | at most 350 ps | 380.6 ps (miss) | 370.9 ps (miss) | 370.8 ps latest, 333.9 ps mean (miss) | 370.7 ps latest, 334.1 ps mean (miss) | `make check-clock` on `final.spef` |
-| skew at SS, macros included | at most 80 ps | 86.0 ps (miss) | 78.1 ps | 77.6 ps | 77.2 ps | same |
-| insertion delay, skew at TT and FF | at most 350 and 80 ps | 298.1 / 66.8, 255.4 / 59.2 ps | 295.0 / 68.3, 252.9 / 62.7 ps | 294.8 / 67.1, 252.6 / 61.6 ps | 294.7 / 67.6, 252.5 / 62.0 ps | same |
-| clock-pin slew at TT | at most 60 ps | miss | 14 pins, 79.9 ps (miss) | pass | pass | sign-off `clocks` |
-| router violations | none | 54,950 after one pass | 34,333 after one pass | 0 after 7 passes | 0 after 8 passes | ECO route log |
-| routing, LVS | pass | miss | 2,319 shorts; 1,782 LVS shorts (miss) | pass, pass | pass, pass | sign-off `routing`, `lvs` |
-| slew | 320 ps | 598 pins over (miss) | 350 pins over at SS (miss) | 123 pins over at SS (122 TT, 230 FF), worst 431 ps (miss) | 0 pins over at SS, 4 at TT, 25 at FF, worst 345 ps (miss) | sign-off `electrical` |
-| DRC | no class beyond a stock block's | M4, M5 markers (miss) | 332 markers in 17 rules (miss) | 46 markers of M4.S.2 at two macros' pin edges (miss) | 46 markers of M4.S.2 inside the kit's SRAM abstracts (`tool:`); own M4 to the macros' supply pins pass (`make check-macro-pins`) | sign-off `drc` |
-| placed density, logic area | about the 54% average | 61 to 68% | 47 to 55% | placement of the second layout | placement of the second layout | `scripts/region_density.tcl` |
-| static IR drop at the workload (3% at 1.25 times) | at most 2.4% per rail | 0.90% VDD, 1.02% VSS | 1.68% VDD, 1.57% VSS | 1.68% VDD, 1.57% VSS | 1.68% VDD, 1.57% VSS | sign-off `ir` |
-| SLVT share | at most 32% of cells | 19.33% | 20.71% | 20.70% of 142,539 logic cells | 20.67% of 142,908 logic cells | `make check-slvt` |
-| starting utilization, outline | 54%, 55,694 um2 at most | 53.9%, 55,693 um2 | same | same | same | `make check-floorplan` |
-| cells | 156,000 at most | 121,466 synthesized | same netlist | same netlist | same netlist | sign-off `size` |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 17 of 20 | 25 of 30 (miss), 18 of 20 | 25 of 30 (miss); three survivors proved equivalent | 25 of 30 (miss), 18 of 20; three survivors proved equivalent, mutant 12 caught by an own check that the sign-off bench may not carry | sign-off `mutants`, `make proofs`, `make bench-fails`, `make bench-clocking-fails` |
-| equivalence, gate-level runs, crossings, coverage, power, grid | pass | pass | pass | pass | pass | sign-off `equiv`, `gatesim`, `crossings`, `coverage`, `power`, `grid` |
-| RTL against the netlist | pass | pass | 44 random-run differences (miss) | the same 44 with the default draw; listed as a tool item | the same 44; listed as a tool item | sign-off `rtl` |
-| scan shift, four-state run | every chain; no unknown control output | 12 of 12; pass | 12 of 12; pass | 12 of 12; pass | 12 of 12; pass | `make scan-sim`, `make xprop-sim` |
+| target | specification | release 1.0 (flow at deb9774) | run |
+|---|---|---|---|
+| lane throughput, peak workload | at least 0.99 | 1.0031 | sign-off `bench` |
+| mixed stream throughput | at least 0.99 | 0.5458 (miss); best trial 0.9451 | sign-off `bench`, record "Mixed-stream throughput" |
+| setup at SS 0.63 V 100 C | 1.122 ns | +11.8 ps (TT +156.1, FF +229.7 ps) | sign-off `slack` |
+| hold at SS, TT, FF, both modes | no negative slack | +25.8, +14.6, +1.6 ps | same |
+| insertion delay at SS | at most 350 ps | 369.4 ps latest, 335.0 ps mean (miss) | `make check-clock` on `final.spef` |
+| skew at SS, macros included | at most 80 ps | 74.5 ps | same |
+| insertion delay, skew at TT and FF | at most 350 and 80 ps | 293.6 / 62.4 ps, 251.5 / 57.0 ps | same |
+| clock-pin slew at TT, port skew | at most 60 ps, 56.1 ps | 55.1 ps, 35.4 ps | sign-off `clocks` |
+| router violations | none | 0 after 7 passes (2 h 02 min, 13 threads, 47.8 GB) | route log |
+| routing, LVS | pass | pass, pass | sign-off `routing`, `lvs` |
+| slew | 320 ps | 7 pins over at SS, worst 348.5 ps (miss); 0 at TT and FF | sign-off `electrical` |
+| capacitance | Liberty's limits | 0 pins over | same |
+| DRC | no class beyond a stock block's | 46 markers of M4.S.2 inside the kit's SRAM abstracts (`tool:`); own M4 to the macros' supply pins pass | sign-off `drc`, `make check-macro-pins` |
+| static IR drop at the workload (3% at 1.25 times) | at most 2.4% per rail | VDD 1.682% (11.8 mV), VSS 1.568% (11.0 mV) at 91.68 mW | sign-off `ir`, `power` |
+| SLVT share | at most 32% of cells | 20.54% of 143,794 logic cells | `make check-slvt` |
+| starting utilization, outline | 54%, 55,694 um2 at most | 53.9%, 55,693 um2 | `make check-floorplan`, sign-off `goals` |
+| cells | 156,000 at most | 112,539 (buffers and ties aside); 120,572 synthesized | sign-off `size` |
+| mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 18 of 20; three survivors proved equivalent | sign-off `mutants`, `make proofs` |
+| equivalence, gate-level runs, crossings, coverage, power, grid | pass | pass | sign-off `equiv`, `gatesim`, `crossings`, `coverage`, `power`, `grid` |
+| RTL against the netlist | pass | the same 44 cycle-0 differences (`tool:`) | sign-off `rtl` |
+| scan shift, four-state run | every chain; no unknown control output | 12 of 12; pass | `make scan-sim`, `make xprop-sim` |
+| hand-off views | built and read back; models within 5 ps of the block | built and read back; `scan_*` latest 12.9 / 14.7 / 15.8 ps early at SS / TT / FF (miss), every other port within 1.7 ps | `make views` |
 
-The run ended in SIGNOFF OPEN, 23 passed; open: mutants, rtl, drc,
-electrical and goals, each on the pending list. It passed `lock`, `size`,
-`bench`, `structure`, `design`, `coverage`, `crossings`, `equiv`,
-`gatesim`, `grid`, `placement`, `parasitics`, `slack`, `corners`, `power`,
-`macros`, `exceptions`, `constrained` (19 of 19), `clocks`, `sdc`, `lvs`,
-`ir` and `routing`. `runs/signoff.csv` holds its figures.
+The sign-off run passed `size`, `bench`, `structure`, `design`,
+`coverage`, `crossings`, `equiv`, `placement`, `gatesim`, `parasitics`,
+`slack`, `corners`, `grid`, `lvs`, `power`, `macros`, `exceptions`,
+`clocks`, `constrained` (19 of 19), `sdc`, `ir`, `routing` and `record`.
+`lock` had nothing to compare in the clone, which has no locked limits
+beside it; in this checkout `signoff run --only lock` passes. The
+`make signoff` run exited with an error, since `check-clock` (SS insertion)
+and `views` failed. `runs/signoff.csv` still holds the figures of the
+`--record` run on commit e50f48a.
 
 The runs table and the records of the runs are in `runs/`.
 
@@ -116,37 +114,41 @@ the block's M4 spacing to the macros' supply pins, a scan shift through
 every chain, a four-state run from reset, the hand-off views (`make views`)
 and the slot registers' clocking in every bench run, each also on an input
 that it must reject
-(flow notes, section "Checks"). Before detailed routing it adds a swap file
-under `/var/cache/rdoq` where memory and swap together are below 96 GB,
-which needs root (`scripts/swap.sh`). `make proofs` runs the mutant
-survivors' equivalence proofs, outside CI.
+(flow notes, section "Checks"). The sign-off run (11 cores) and the own
+checks (four at a time) run side by side, and the target fails when either
+fails. Before detailed routing it adds a swap file under `/var/cache/rdoq`
+where memory and swap together are below 96 GB, which needs root
+(`scripts/swap.sh`). On this machine (15 cores, 47 GB) the release run's
+stages took about 3 h 50 min, 2 h 02 min of it in the detailed route.
+`make proofs` runs the mutant survivors' equivalence proofs, outside CI.
 
 ## Open items
 
-- Slew: slew passes at SS, but 4 pins at TT and 25 at FF are over 320 ps
-  (worst 345 ps), all on two buffered nets of 52 and 75 loads whose drivers
-  are SLVT already. The second round split only the nets that were over
-  the limit on the first round's wires; these came within it only on their
-  new wires. Splitting their loads needs new cells and another route of
-  about two hours.
+- Slew: 7 pins at SS are over 320 ps (worst 348.5 ps) on three nets, one
+  behind a hold buffer and two behind `AO22x1` gates already in SLVT, in
+  the output unit; TT and FF pass. The repair before the route saw them
+  within the limit on the global route's estimate, and after the route the
+  Vt swap cannot upsize an x1 gate. A larger slew margin before the route,
+  or an ECO round with its own route, is the next step.
 - DRC (`tool:` row): the 46 markers of M4.S.2 lie between two shapes of
   the kit's SRAM abstract, a signal pin at the macro's edge and the same
   macro's M4 supply pin 24 nm from it, once a wire lands on the pin.
   `make check-macro-pins` holds the block's own M4 to 40 nm from every
   macro supply pin and stands in.
-- Insertion delay at SS is 370.7 ps against 350 ps. The gated tree alone
-  spans 293 to 363 ps (clock to five buffer levels, a leaf, the gate clone
-  and two more levels), and the ungated register tree is padded by five
-  delay buffers to meet it, so both sides would have to move; that needs a
-  tree with the gates nearer the root, not an ECO. Five tree variants were
-  tried (record "Clock tree structure"); an own H-tree over the gates was not.
+- Insertion delay at SS is 369.4 ps against 350 ps. The gated tree alone
+  spans about 293 to 363 ps (clock to five buffer levels, a leaf, the gate
+  clone and two more levels), and the ungated register tree is padded by
+  five delay buffers to meet it, so both sides would have to move; that
+  needs a tree with the gates nearer the root, not an ECO. Five tree
+  variants were tried (record "Clock tree structure"); an own H-tree over
+  the gates was not.
 - Sign-off `rtl`: with its default draw the random runs compare fewer
   registers and report 44 cycle-0 differences on trellis `end_cost`
-  registers; with `--seed 1` to `4` the second layout passes, and removing the
-  gate clones changes nothing. It stands as a `tool:` row; `equiv` (the
+  registers; with `--seed 1` to `4` the second layout passed, and removing
+  the gate clones changed nothing. It stands as a `tool:` row; `equiv` (the
   final netlist against the synthesis netlist, which passed `rtl` on the
-  first layout) stands in. Tried again at sign-off 1.6d on this layout:
-  the same 44.
+  first layout) stands in. Tried again at sign-off 1.6d on the release
+  layout: the same 44.
 - Mixed streams reach 0.5458 of full rate; three designs were tried and the
   best reached 0.9451, limited by one traceback engine a slot (record
   "Mixed-stream throughput"). The RTL is unchanged.
@@ -157,14 +159,19 @@ survivors' equivalence proofs, outside CI.
   check bound inside the rate unit, which the sign-off bench may not carry
   (verification notes, sections "Mutant survivors" and "Clocking of the slot
   registers").
-- The views, built from this revision's layout (`make views`), read back,
-  but the TT and FF timing models read the `scan_*` outputs 5.2 ps and
-  6.1 ps early against the flat block, over the 5 ps tolerance (SS 4.0 ps);
-  the scan output buffers drive long port wires, which a model lumps onto
-  its pins. `make views-fails` rejects the FF model in place of the SS one.
-- Release 1.0 is not made, since the block is not signed off and the
-  clean-checkout `make signoff` has not been run. From a clean checkout it
-  runs the detailed router three times (one pass, then two whole ECO
-  routes of about two hours each) and takes about nine hours.
+- The views build and read back, but the timing models read the `scan_*`
+  outputs 12.9, 14.7 and 15.8 ps early at SS, TT and FF against the flat
+  block, over the 5 ps tolerance; the scan output buffers drive long port
+  wires, which a model lumps onto its pins. Every other port group is
+  within 1.7 ps. `make views-fails` rejects the FF model in place of the SS
+  one.
+- Hold at FF passes by 1.6 ps only. The repair before the route left
+  +3.6 ps on the global route's estimate (its 15 ps margin counts on the
+  estimate that it repairs on), the route gave +1.6 ps on the extracted
+  wires, and the Vt swap left hold as it was.
+- The release run stopped twice in the repair before the route and went on
+  after each fix in the same checkout (record "Single-route flow"); a run
+  of `make signoff` on a fresh clone of the release commit has not been
+  made.
 - The design has two lanes and eight macros instead of three and twelve
   (record "First synthesis and the number of lanes").
