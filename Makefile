@@ -208,6 +208,16 @@ image-routed: $(OUT)/final.odb flow/image_routed.tcl
 	convert $(OUT)/routed_large.png -resize 1000x -colors 64 $(ROUTED_IMAGE)
 	convert $(OUT)/clock_large.png -resize 1000x -colors 64 $(CLOCK_IMAGE)
 
+# DROP MAPS
+# One picture a rail of the static drop that the last sign-off run's ir check found (its node voltages), with the
+# worst point marked and named, for the integration notes.
+.PHONY: drop-maps
+drop-maps: $(OUT)/outline.txt scripts/drop_map.py
+	for net in VDD VSS; do \
+		python3 scripts/drop_map.py build/signoff/rdoq/ir/$$net.voltage.csv $$net $(OUT)/outline.txt \
+			doc/figures/drop_$$net.png || exit 1; \
+	done
+
 # WORST PATHS
 # The ten worst setup paths of each mode at SS on the final layout, one line a path with its stage count.
 worst-paths: $(OUT)/final.odb $(OUT)/final.spef scripts/worst_paths.tcl scripts/worst_paths.py

@@ -300,6 +300,21 @@ at integration.
 Percentages are of 0.70 V. The macros are counted at the specification's
 figures (4.0, 2.5 and 1.2 mW), so the macro share is an estimate.
 
+The drop maps below are the release run's (``make drop-maps``,
+``scripts/drop_map.py``, from the node voltages of that run's ``ir`` check).
+Each pixel is 1 um and shows the worst drop of the cell terminals in it, from
+blue (none) to red (the rail's worst); the macros' areas are dark, since
+each macro is one node at its supply terminal. The worst point of both
+rails is the supply terminal of lane 0's table macro
+(``u_lane_gen[0].u_lane.u_table.u_macro``, marked with a cross): 11.8 mV
+(1.68%) on VDD at (75.0, 51.3) um and 11.0 mV (1.57%) on VSS at (75.0,
+50.9) um. Among the standard cells the drop reaches about half of the
+rail's worst (green), mostly in the lower half of the logic area.
+
+.. image:: figures/drop_VDD.png
+
+.. image:: figures/drop_VSS.png
+
 Views
 -----
 
