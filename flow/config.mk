@@ -161,6 +161,10 @@ ROUTE_INPUT = route_repair
 ROUTE_SETUP_MARGIN = 10
 ROUTE_HOLD_MARGIN = 15
 ROUTE_SPLIT_MARGIN = 25
+# repair_design before the route works to ROUTE_SLEW_MARGIN percent below the slew limit. At 10% the release layout
+# kept pins that the estimate had put at 288 ps or less and that the extracted wires put at 324 to 335 ps at SS
+# (record "Single-route flow"): a step of at least 16% from this estimate to the routed wires for the worst of them.
+ROUTE_SLEW_MARGIN = 20
 DETAIL_ROUTE_PASSES = 64
 DETAIL_ROUTE_MEMORY_GB = 96
 DETAIL_ROUTE_THREADS = 13
@@ -196,6 +200,7 @@ export ECO_TIE_SEPARATION_UM ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_SLEW_LIMIT_PS
 export ECO_CLOCK_SLEW_PS ECO_CLOCK_MOVE_UM ECO_CLOCK_BUFFERS
 
 export DETAIL_ROUTE_PASSES DETAIL_ROUTE_THREADS ECO_ROUTE_THREADS ROUTE_INPUT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SPLIT_MARGIN
+export ROUTE_SLEW_MARGIN
 
 # FILL
 # Every threshold flavour has its own fillers, because a gap takes the implant of the cells beside it.

@@ -16,8 +16,8 @@ report_worst_slack -min >> $report
 
 # A Vt twin has the same footprint and pins, so a swap keeps every wire and needs no routing. Scan flip-flops may
 # swap although SDF* is kept from synthesis by the dont-use list; clock gates, latches and the other flip-flops keep
-# their flavour.
-proc twin {inst vt} {
+# their flavour. Hold buffers swap only where the caller allows them (the slew step).
+proc twin {inst vt {hold_buffers 0}} {
   set ref [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $ref -> base]} {
     return NULL
@@ -27,7 +27,8 @@ proc twin {inst vt} {
   }
   set name ${base}_ASAP7_75t_$vt
   foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name] && ![string match SDFH* $base]} {
+    if {[string match $pattern $name] && ![string match SDFH* $base] \
+          && !($hold_buffers && [string match $::env(HOLD_BUFFERS) $name])} {
       return NULL
     }
   }
@@ -64,7 +65,10 @@ proc hold_tns {} {
 # SLEW
 # The driver of every net with a pin within ECO_SLEW_MARGIN percent of its slew limit at some corner takes SLVT, the
 # strongest drive of its footprint, unless hold gets worse. The case analysis on scan_en and test_mode is taken off
-# for the count, as in the ECO stage, so that the gate clones' SE pins are seen.
+# for the count, as in the ECO stage, so that the gate clones' SE pins are seen. A hold buffer is a driver too: the
+# release layout's worst slew pin was a hold buffer's output (HB4xp67 RVT, 348.5 ps at SS; record "Single-route
+# flow"). Its twin is faster, so it is kept only if the worst hold slack stays at least ECO_HOLD_MARGIN or, where it
+# is below that already, does not fall.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_input_delay -clock clk 0 [get_ports {scan_en test_mode}]
 set_max_transition [expr {$::env(ECO_SLEW_LIMIT_PS) * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}] [current_design]
@@ -88,14 +92,16 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 read_constraints func
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
 set stronger 0
 foreach inst $drivers {
-  set master [twin $inst SL]
+  set master [twin $inst SL 1]
   if {$master eq "NULL"} continue
   set old [$inst getMaster]
   set before [hold_tns]
+  set worst_hold [sta::worst_slack_cmd min]
   $inst swapMaster $master
-  if {[hold_tns] < $before} {
+  if {[hold_tns] < $before || [sta::worst_slack_cmd min] < min($worst_hold, $hold_margin)} {
     $inst swapMaster $old
   } else {
     incr stronger
