@@ -323,7 +323,17 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
   set buffer [new_buffer "scan_out_buffer_$chain" [centre [lindex $flops end]]]
   [input_of $buffer] connect $previous
-  [output_of $buffer] connect $port_net
+  # The run from the chain's last flop to the pin (up to 234 um on the release layout) ends on a port buffer at the
+  # pin, as the other outputs do. Ended on the port itself it had no slew limit that repair_design would see, and the
+  # hand-off timing model, whose output arc is the driver's own table with the wire's capacitance on its pin, read
+  # the scan_* outputs up to 15.8 ps early (record "Single-route flow", section on the views).
+  set run [odb::dbNet_create $block "scan_out_run_$chain"]
+  [output_of $buffer] connect $run
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] "scan_out_port_buffer_$chain"]
+  place_near $port_buffer [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  [input_of $port_buffer] connect $run
+  [output_of $port_buffer] connect $port_net
 }
 close $record
 global_connect
