@@ -126,6 +126,103 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
+# DELAY BUFFER TRIM
+# The tree builder balances the gates' subtrees and the ungated registers' tree with chains of delay buffers
+# (delaybuf_*), and overshoots: on the release layout the 1,814 ungated registers sat behind five of them and arrived
+# up to 10 ps after the latest gated register, which set the insertion delay (369.4 ps at SS; record "Clock tree
+# structure", section "Delay buffer trim"). Each round times the tree, takes the latest register and removes the
+# delay buffer nearest to it on its clock path whose registers, all of them, still arrive no earlier than the
+# earliest register once the buffer's own delay is gone. The rounds end when the latest register has no such buffer.
+proc clock_driver {iterm} {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+# The arrivals of the registers' clock pins below a tree cell, through buffers and gates.
+proc arrivals_below {inst arrivals} {
+  set found {}
+  set nets [list [[clock_output $inst] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[dict exists $arrivals $iterm]} {
+          lappend found [dict get $arrivals $iterm]
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        # The builder's dummy loads are buffers with no output net.
+        if {([string match BUF* $master] || [string match ICG* $master]) && [[clock_output $load] getNet] ne "NULL"} {
+          lappend next [[clock_output $load] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc trim_delay_buffers {} {
+  set removed 0
+  while {1} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    set latest NULL
+    set latest_arrival -1e9
+    foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+      set arrival [get_property $pin arrival_max_rise]
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set arrivals $iterm $arrival
+      if {$arrival > $latest_arrival} {
+        set latest_arrival $arrival
+        set latest $iterm
+      }
+    }
+    set earliest_arrival [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set chosen NULL
+    for {set driver [clock_driver $latest]} {$driver ne "NULL"} {set driver [clock_driver [clock_input $driver]]} {
+      if {![string match delaybuf_* [$driver getName]]} continue
+      set gain [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
+                      - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+      set lowest [tcl::mathfunc::min {*}[arrivals_below $driver $arrivals]]
+      if {$lowest - $gain >= $earliest_arrival} {
+        set chosen $driver
+        break
+      }
+    }
+    puts [format "trim round %d: latest %.1f ps at %s, earliest %.1f ps, %s" $removed $latest_arrival \
+      "[[$latest getInst] getName]/[[$latest getMTerm] getName]" $earliest_arrival \
+      [expr {$chosen eq "NULL" ? "no buffer to remove" : "removing [$chosen getName]"}]]
+    if {$chosen eq "NULL"} break
+    set input_net [[$chosen findITerm A] getNet]
+    set output_net [[$chosen findITerm Y] getNet]
+    foreach load [$output_net getITerms] {
+      if {[$load isOutputSignal]} continue
+      $load disconnect
+      $load connect $input_net
+    }
+    odb::dbInst_destroy $chosen
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  puts "$removed delay buffers removed"
+}
+trim_delay_buffers
+
 # MACRO CLOCKS
 # Each macro is clocked by a buffer beside its clock pin, fed from the register tree (reached from the clock through
 # buffers only) at the net whose arrival puts the macro about MACRO_CLOCK_EARLY ps ahead of the mean register arrival.
