@@ -361,6 +361,13 @@ from the other clock domain whose output reaches a single flop is a
 synchronizer's first stage, and its second stage always follows it in the
 chain, so that the first stage feeds nothing else. No chain ends on a flop fed
 from the other domain. ``scan_chains.txt`` lists every chain in shift order.
+Each chain ends on a buffer beside its last flop, whose run to the south
+edge (up to 234 um on the release layout) ends on a port buffer
+(``PORT_BUFFER``) at the ``scan_out`` pin, as every other output does. Ended
+on the port itself, the run had no slew limit that ``repair_design`` saw,
+and the hand-off timing model, whose output arc is the driver's own delay
+table with the wire's capacitance on its pin, read the ``scan_*`` outputs up
+to 15.8 ps early against the flat block (record "Single-route flow").
 The stage then builds the ``scan_en`` buffer tree with ``repair_design``, with
 the case analysis taken off for that session only.
 
@@ -383,9 +390,9 @@ the slow, typical and fast corners loaded. Before the tree is built:
   split by recursive bisection of their positions into groups of at most 32,
   and each clone, placed at its group's centre, takes one group. Synthesis
   gives one gate to each enable, and the forward-pass gate of a lane clocked
-  about 3,900 registers, whose subtree set the latency of the whole tree. A
-  group of 32 is one leaf cluster, so no gate has more than one buffer level
-  below it.
+  about 3,900 registers, whose subtree set the latency of the whole tree. The
+  builder still puts two buffer levels below every gate (a root buffer and
+  its leaf buffers), about 65 ps at SS.
 - Every gate and clone becomes ``ICGx2_ASAP7_75t_SL``. Synthesis maps the
   wrapper to the smallest RVT gate, which is a stage of every gated clock path.
 - ``scan_en`` and ``test_mode`` are repaired for slew and fanout with their
@@ -403,6 +410,14 @@ After the tree:
   band, which the port's driver would otherwise carry.
 - The SDC is read again with ``clock_tree_built`` set, so that the port
   budgets count from the mean register arrival.
+- Delay buffers are taken out by measurement. The builder pads the ungated
+  registers' tree with a chain of five delay buffers and overshoots: those
+  registers arrived up to 10 ps after the latest gated one and set the
+  insertion delay. Each round removes the delay buffer nearest the latest
+  register on its clock path whose registers all still arrive no earlier
+  than the earliest register without it, and the rounds end when the latest
+  register has no such buffer (record "Clock tree structure", section "Delay
+  buffer trim").
 - Each macro gets an SLVT buffer beside its clock pin, fed from the register
   tree (reached from the clock through buffers only) at the net that puts the
   macro 20 ps ahead of the mean register arrival. The choice is measured and
@@ -441,8 +456,10 @@ SS, TT and FF together:
   routed. Each load gets a tie cell of its own beside it
   (``repair_tie_fanout``).
 - Slew, with the case analysis on ``scan_en`` and ``test_mode`` taken off,
-  so that the gate clones' SE pins are seen, and with a 10% margin
-  (``ECO_SLEW_MARGIN``).
+  so that the gate clones' SE pins are seen, and with a 20% margin
+  (``ROUTE_SLEW_MARGIN``). At 10% the release layout kept two ``AO22x1``
+  nets of the output unit that went 4 to 15 ps over the limit at SS on
+  their routed wires, a step of at least 16% from this estimate.
 - Wide nets. ``repair_design`` leaves some buffered nets of 40 to 96 loads
   spread over up to 50 um, which went over the limit once routed. Where a
   net of more than ``ECO_SPLIT_LOADS`` (12) loads has a pin within
@@ -489,7 +506,9 @@ Setup, hold and slew left after the route are closed without routing by a
 Vt swap (``flow/eco_vt.tcl``, ``make route-vt``), timed on the extracted
 wires, read once for each corner. A Vt twin has the same footprint and
 pins, so the stage keeps every wire. Drivers of nets with a pin within 10%
-of the slew limit take SLVT; cells on setup paths under the setup margin
+of the slew limit take SLVT, hold buffers included, as long as the worst
+hold slack stays at least ``ECO_HOLD_MARGIN`` (12 ps) or, where it is below
+that already, does not fall; cells on setup paths under the setup margin
 (``ECO_SETUP_MARGIN``, 10 ps) take SLVT unless the hold TNS gets worse; and
 cells on failing hold paths step to a slower flavour unless setup gets
 worse. Scan flip-flops may swap, although ``SDF*`` stays on the dont-use

@@ -179,3 +179,90 @@ its spread of 75.6 ps before routing leaves little of the skew limit. Not
 tried for lack of time: trimming the ungated trunk's delay buffers by
 measurement after the tree, and an own H-tree over the gates with the builder
 run only below it.
+
+Delay buffer trim
+-----------------
+
+Runs: scratch sessions of the clock tree stage on the release layout's
+``detail_place.odb`` (flow at commit deb9774), six threads each, the whole
+stage, then ``make check-clock``'s script at SS on the stage's database with
+placement-estimated wires. The release layout's tree, extracted after the
+route, showed where its latest registers sat (``final.spef``, SS):
+
+.. code-block:: text
+
+   group                           registers  earliest  latest (ps)
+   ungated, behind 5 delay buffers      1814     331.6  369.4
+   gated, no delay buffer               6547     294.9  359.4
+   gated, behind 1 delay buffer        13886     319.5  356.5
+   gated, behind 2 delay buffers        2120     340.5  358.6
+
+   clkbuf_3_0_0_clk_regs  out 289.4 ps at (128.6, 61.3) um
+   clkbuf_leaf_29_clk_regs in 321.3 ps, slew 100.1 ps, at (136.3, 177.1) um
+
+The builder gives the ungated registers a tree of their own and pads it with
+a chain of five delay buffers (``delaybuf_49_clk`` to ``delaybuf_53_clk``)
+to the gates' depth, and the padding overshoots: the ungated registers
+arrived up to 10 ps after the latest gated register. One leaf of that tree
+stands 116 um from the buffer that drives it.
+
+The stage now removes delay buffers by measurement (flow notes, section
+"Clock tree"). On the release placement, one buffer of the chain went:
+
+.. code-block:: text
+
+   trim round 0: latest 382.6 ps at u_lane_gen\[0\].u_lane.g_traceback\[0\].survivor_pointer\[6\]$_SDFFE_PP0P_/CLK, earliest 307.0 ps, removing delaybuf_53_clk
+   trim round 1: latest 372.6 ps at u_lane_gen\[0\].u_lane.u_forward.buffer_data\[248\]$_DFFE_PP_/CLK, earliest 307.0 ps, no buffer to remove
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree (release placement, SS, placement estimate)
+     - latest (ps)
+     - mean (ps)
+     - skew (ps)
+   * - release, as built (flow at deb9774)
+     - 381.8
+     - 347.0
+     - 77.5
+   * - one delay buffer trimmed (taken)
+     - 370.7
+     - 345.7
+     - 66.5
+   * - trimmed, and every gate driving its leaf buffers without the builder's root buffer
+     - 375.5
+     - 340.7
+     - 75.5
+   * - ``-delay_buffer_derate 0.8``
+     - 381.8
+     - 347.0
+     - 77.5
+   * - ``-balance_levels`` (the builder reports it obsolete)
+     - 381.8
+     - 347.0
+     - 77.5
+   * - gate clones of at most 16 registers
+     - 385.7
+     - 362.2
+     - 59.5
+   * - ``BUFx8`` to ``BUFx24`` in the tree, ``BUFx24`` at the root
+     - 410.3
+     - 369.6
+     - 74.9
+
+The trim takes 11 ps off the latest arrival and 11 ps off the skew. The
+latest register is then a gated one, and no delay buffer lies on its path.
+What is left is the depth of the gated tree: the 814 gates' clock inputs
+arrive at 234 to 302 ps (clock pin buffer, trunk, four levels and a leaf),
+and every gate has two buffer levels below it, a root buffer and its leaves,
+63 to 97 ps. Without the root buffers (third row) the mean fell by 5 ps, but
+a gate then drives its leaves across its group directly, and groups spread
+over 35 to 73 um arrived later. Smaller groups (16 registers) added a tree
+level above the gates. Larger buffers loaded every level more. None of
+these is taken.
+
+The release layout's extracted figures came out about 12 ps below these
+estimates (369.4 ps latest at SS against 381.8 ps), so the trimmed tree is
+expected near 359 ps after the route, still over the 350 ps limit. The
+layout of the record "Slew margin, tree trim and scan port buffers" measures
+it.
