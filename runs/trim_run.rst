@@ -89,4 +89,107 @@ any later repair.
 The run
 -------
 
-Not finished at the time of writing.
+``make signoff`` in a clone of the flow at commit d87bda6. The stages up to
+placement (synthesis, floorplan, grid, placement) are the release run's own
+outputs, copied in, since no file that they read changed after deb9774; the
+run rebuilt everything from the scan stage on, in one go, from 23:49 to
+03:45 (3 h 56 min).
+
+Clock tree (8 threads): 589 gate clones, one delay buffer trimmed
+(``delaybuf_53_clk``; latest 382.6 to 372.6 ps on the placement's estimate),
+the same figures as the scratch run on the release placement.
+
+Repair before the route (8 threads, 36 min):
+
+.. code-block:: text
+
+   edits: 107 wide nets, 322 buffers (release 1.0: 303 nets, 871 buffers); 1,379 cells added
+   setup: 59 cells added, 0 pins over the slew limit
+   hold:  699 cells added, 0 pins over the slew limit
+   after the hold session, global route's estimate: setup -3.49 ps, hold +9.59 ps
+
+The 20% margin let ``repair_design`` mend most of the nets that the split
+took at 10%, so the split found a third as many.
+
+Detailed route (13 threads): 0 violations after 7 passes, 2 h 09 min,
+47.76 GB peak:
+
+.. code-block:: text
+
+   pass  0       1      2   3  4  5  6
+         34,544  4,019  2,170  40  8  8  0
+
+Vt swap on the extracted wires: setup -41.0 to +14.4 ps, hold +3.39 ps;
+16 of 20 drivers near the slew limit and 232 cells on setup paths to SLVT.
+
+Sign-off (``signoff run signoff/rdoq.toml -j 11``): SIGNOFF OPEN, 23 passed;
+open are mutants, rtl (``tool:``), drc (``tool:``), electrical and goals, as
+on release 1.0. ``record`` passed against ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - this run
+   * - setup at SS (TT, FF)
+     - +11.8 (+156.1, +229.7) ps
+     - +14.4 (+157.3, +230.8) ps
+   * - hold at SS, TT, FF
+     - +25.8, +14.6, +1.6 ps
+     - +14.3, +8.8, +3.4 ps
+   * - slew over 320 ps
+     - 7 pins at SS, worst 348.5 ps
+     - 5 pins at SS, worst 340.3 ps; 21 at FF, worst 329.3 ps
+   * - insertion delay, skew at SS (``make check-clock``)
+     - 369.4, 74.5 ps
+     - 361.3, 64.8 ps (insertion over 350 ps)
+   * - at TT, at FF
+     - 293.6 / 62.4, 251.5 / 57.0 ps
+     - 285.9 / 53.0, 247.7 / 50.2 ps
+   * - sign-off clock skew, port skew, clock-pin slew at TT
+     - 71.3, 35.4, 55.1 ps
+     - 60.7, 35.1, 51.7 ps
+   * - ``scan_*`` latest, model against the flat block, SS / TT / FF
+     - -12.9 / -14.7 / -15.8 ps
+     - -0.4 / -0.3 / -0.4 ps (``make views`` passes)
+   * - IR drop VDD, VSS; power
+     - 1.682%, 1.568%; 91.68 mW
+     - 1.682%, 1.568%; 91.70 mW
+   * - placed cells, cell area, SLVT share
+     - 143,794, 21,906 um2, 20.54%
+     - 144,071, 21,953 um2, 20.58%
+
+The slew misses:
+
+- SS: 5 pins on two nets of the output unit, again an ``AO22x1`` SLVT gate
+  driving two loads about 108 um east of it (``_202334_`` at x = 161 um,
+  ``u_lvl_out.beat_data[105]``, to ``_203807_`` and ``_203187_`` at
+  x = 269 um), 340.3 ps. The 20% margin did not take them, so their global
+  routes estimate these wires well below what the route made of them. A
+  limit on the length that such a gate drives, or the output unit's beat
+  multiplexer placed nearer its loads, is the next step; neither is tried.
+- FF: 21 ``SE`` pins of the rate unit's registers on the ``scan_en`` tree,
+  worst 329.3 ps (309.2 ps at TT, within the limit at SS). On release 1.0
+  the same pins read 309.0 ps at FF.
+
+The own checks in the same run passed (floorplan and scan targets, SLVT
+share, macro supply-pin spacing, scan shift 12 of 12, the four-state run,
+the views and the slot registers' clocking, each also failing on its bad
+input) except ``check-clock`` (SS insertion delay), so ``make signoff``
+exited with an error.
+
+Worst setup paths at SS (``make worst-paths`` on the same layout; the first
+five of ``func``)::
+
+    mode    slack ps stages  startpoint -> endpoint
+    func        14.4     24  u_lane_gen[1].u_lane.u_forward.feed_slot$_SDFF_PP0_/QN -> u_lane_gen[1].u_lane.u_forward.buffer_data[465]$_DFFE_PP_/D
+    func        17.1     23  u_table_load.table_write_address[3]$_DFFE_PP_/QN -> u_table_load.u_skid.spare_data[56]$_DFFE_PP_/D
+    func        17.3     23  u_table_load.table_write_address[3]$_DFFE_PP_/QN -> u_table_load.u_skid.spare_data[62]$_DFFE_PP_/D
+    func        17.4     13  lvl_ready -> u_lvl_out.u_skid.spare_data[16]$_DFFE_PP_/D
+    func        17.6     23  u_table_load.table_write_address[3]$_DFFE_PP_/QN -> u_table_load.u_skid.spare_data[48]$_DFFE_PP_/D
+
+The worst ``shift`` path has 471.1 ps of slack (``rst_n`` to the APB reset
+synchronizer). ``make image-routed`` and ``make drop-maps`` redrew
+``doc/figures/routed.png``, ``doc/figures/clock_tree.png`` and the drop maps
+from this layout.
