@@ -367,7 +367,8 @@ edge (up to 234 um on the release layout) ends on a port buffer
 on the port itself, the run had no slew limit that ``repair_design`` saw,
 and the hand-off timing model, whose output arc is the driver's own delay
 table with the wire's capacitance on its pin, read the ``scan_*`` outputs up
-to 15.8 ps early against the flat block (record "Single-route flow").
+to 15.8 ps early against the flat block (record "Slew margin, tree trim and
+scan port buffers", section "Timing models of the scan outputs").
 The stage then builds the ``scan_en`` buffer tree with ``repair_design``, with
 the case analysis taken off for that session only.
 

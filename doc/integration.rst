@@ -11,9 +11,9 @@ these notes give what the chip needs to place, clock, supply and test it.
 
 The block is not signed off. Pin positions below come from the first routed
 layout (flow at commit 5b8ad9b on the RTL of 4359f05), whose pin constraints
-every later layout keeps. Clock, drop and view figures come from the release
-1.0 layout (flow at deb9774, record "Single-route flow"), unless a row names
-another run.
+every later layout keeps. Clock, drop and view figures come from the layout
+after release 1.0 (flow at d87bda6, record "Slew margin, tree trim and scan
+port buffers"), unless a row names another run.
 
 Outline and pins
 ----------------
@@ -87,7 +87,8 @@ counters is held still while the APB side takes it (plan, section "Clocks,
 resets and test").
 
 The figures are from ``make check-clock`` on ``final.odb`` with ``final.spef``,
-the release 1.0 layout (record "Single-route flow").
+the layout after release 1.0 (flow at d87bda6, record "Slew margin, tree
+trim and scan port buffers"); release 1.0 gave 369.4 ps and 74.5 ps at SS.
 The specification's limits are 350 ps insertion delay and 80 ps skew, binding
 at SS.
 
@@ -100,24 +101,24 @@ at SS.
      - skew, all sinks
      - skew, registers alone
    * - SS
-     - 369.4 ps (miss)
-     - 335.0 ps
-     - 74.5 ps
-     - 74.5 ps
+     - 361.3 ps (miss)
+     - 334.9 ps
+     - 64.8 ps
+     - 64.8 ps
    * - TT
-     - 293.6 ps
-     - 263.2 ps
-     - 62.4 ps
-     - 62.4 ps
+     - 285.9 ps
+     - 263.1 ps
+     - 53.0 ps
+     - 53.0 ps
    * - FF
-     - 251.5 ps
-     - 223.9 ps
-     - 57.0 ps
-     - 55.7 ps
+     - 247.7 ps
+     - 223.7 ps
+     - 50.2 ps
+     - 50.2 ps
 
 The figures are from ``make check-clock`` on ``final.spef``. The macro clock
 pins are taken off the tree and fed about 20 ps ahead of the mean register
-arrival (0 to 30 ps at the tree, ``cts_macro_clocks.txt``), inside the
+arrival (-1 to 29 ps at the tree, ``cts_macro_clocks.txt``), inside the
 registers' spread at SS.
 
 Port timing budgets
@@ -268,9 +269,13 @@ at integration.
      - VDD
      - VSS
      - run
-   * - release 1.0 layout, peak workload (91.68 mW at TT)
+   * - layout after release 1.0 (flow at d87bda6), peak workload (91.70 mW at TT)
      - 1.682% (11.8 mV), worst at lane 0's table macro (75.0, 51.3 um)
      - 1.568% (11.0 mV), same place
+     - sign-off ``ir``, record "Slew margin, tree trim and scan port buffers"
+   * - release 1.0 layout, peak workload (91.68 mW at TT)
+     - 1.682% (11.8 mV)
+     - 1.568% (11.0 mV)
      - sign-off ``ir``, record "Single-route flow"
    * - same, scaled linearly to 1.25 times the power (not measured)
      - 2.10%
@@ -300,8 +305,10 @@ at integration.
 Percentages are of 0.70 V. The macros are counted at the specification's
 figures (4.0, 2.5 and 1.2 mW), so the macro share is an estimate.
 
-The drop maps below are the release run's (``make drop-maps``,
-``scripts/drop_map.py``, from the node voltages of that run's ``ir`` check).
+The drop maps below are from the run of the record "Slew margin, tree trim
+and scan port buffers" (``make drop-maps``, ``scripts/drop_map.py``, from the
+node voltages of that run's ``ir`` check); release 1.0's worst points were the
+same, to the figures given below.
 Each pixel is 1 um and shows the worst drop of the cell terminals in it, from
 blue (none) to red (the rail's worst); the macros' areas are dark, since
 each macro is one node at its supply terminal. The worst point of both
@@ -333,27 +340,32 @@ Views
 - ``rdoq_func.sdc`` and ``rdoq_shift.sdc``, the constraints of each mode.
 
 The views need the whole flow first (``make final``), which takes hours.
-They were built from the release 1.0 layout (record "Single-route flow")
-and read back: the abstract under a top that holds one instance, the
-netlists and each mode's constraints on their own. Every port group of each
-model agrees with the flat block's port timing within 1.7 ps, except the
-latest arrival of the ``scan_*`` outputs, which the SS, TT and FF models give
-12.9, 14.7 and 15.8 ps earlier than the flat block, because the scan output
-buffers drive long port wires, which a model lumps onto its pins. The chip
-should give the scan outputs 16 ps more setup margin than the models show.
+They were built from the layout after release 1.0 (flow at d87bda6, record
+"Slew margin, tree trim and scan port buffers") and read back: the abstract
+under a top that holds one instance, the netlists and each mode's
+constraints on their own. Every judged port group of each model agrees with
+the flat block's port timing within 5 ps; the ``scan_*`` outputs' latest
+arrival within 0.4 ps. On release 1.0 the models gave that arrival 12.9,
+14.7 and 15.8 ps early: each ``scan_out`` pin was driven over a run of up to
+234 um, and a model's output arc is the driver's own table with the wire's
+capacitance on the pin and no wire resistance, so the 5 fF outside was
+charged as if it hung on the driver. Each ``scan_out`` pin now has a port
+buffer beside it. The same holds for any output whose last driver stands far
+from its pin: the block's other outputs have their port buffers 2.5 to 5 um
+from their pins.
 
 Open items
 ----------
 
-- Slew: 7 pins at SS are over the 320 ps limit (worst 348.5 ps), on three
-  nets of the output unit behind a hold buffer and two ``AO22x1`` gates;
-  TT and FF pass. The repair needs larger cells and routing.
+- Slew: 5 pins at SS are over the 320 ps limit (worst 340.3 ps), on two
+  nets of the output unit behind ``AO22x1`` gates, and 21 ``SE`` pins on the
+  ``scan_en`` tree at FF (worst 329.3 ps); TT passes. The repair needs
+  larger cells and routing.
 - The sign-off deck marks 46 M4 spacings inside the kit's SRAM abstracts,
   between a signal pin and the macro's own supply pin; the block's own M4
   keeps its spacing to the macros' supply pins (``make check-macro-pins``).
-- Insertion delay at SS (369.4 ps) misses 350 ps.
-- Setup and hold pass with 11.8 ps at SS and 1.6 ps at FF.
-- The timing models read the ``scan_*`` outputs up to 15.8 ps early.
+- Insertion delay at SS (361.3 ps) misses 350 ps.
+- Setup and hold pass with 14.4 ps at SS and 3.4 ps at FF.
 - The mutant check catches 25 of 30 general mutants against a bar of 26.
 - Mixed streams run at 0.55 coefficients per lane per cycle against the 0.99
   goal (review item DR-12).

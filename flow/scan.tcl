@@ -326,7 +326,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   # The run from the chain's last flop to the pin (up to 234 um on the release layout) ends on a port buffer at the
   # pin, as the other outputs do. Ended on the port itself it had no slew limit that repair_design would see, and the
   # hand-off timing model, whose output arc is the driver's own table with the wire's capacitance on its pin, read
-  # the scan_* outputs up to 15.8 ps early (record "Single-route flow", section on the views).
+  # the scan_* outputs up to 15.8 ps early (record "Slew margin, tree trim and scan port buffers", section
+  # "Timing models of the scan outputs").
   set run [odb::dbNet_create $block "scan_out_run_$chain"]
   [output_of $buffer] connect $run
   set pin_box [[lindex [$port getBPins] 0] getBBox]

@@ -257,3 +257,28 @@ something are beside this file.
        47.8 GB); 46 sign-off DRC markers
      - 21,906 (sign-off)
      - "Single-route flow"
+   * - clock tree trials on the release placement: delay buffer trim
+       (taken), gates without root buffers, ``-delay_buffer_derate 0.8``,
+       ``-balance_levels``, clone groups of 16, larger tree buffers
+     - 2
+     - clock tree (scratch stage runs)
+     - +5.0 (taken trial, placement estimate)
+     - 0
+     - -17.8 (before the scan hold stage)
+     - not run
+     - not run
+     - not measured
+     - "Clock tree structure"
+   * - slew margin 20% before the route, hold buffer twins in the Vt swap,
+       delay buffer trim, scan_out port buffers (flow at d87bda6, from the
+       scan stage)
+     - 2
+     - final, GDS, whole sign-off run (SIGNOFF OPEN, 23 passed)
+     - +14.4 (sign-off)
+     - 0
+     - +3.4 (FF, sign-off)
+     - 0
+     - 0 router violations after 7 passes (2 h 09 min, 13 threads,
+       47.8 GB); 46 sign-off DRC markers
+     - 21,953 (sign-off)
+     - "Slew margin, tree trim and scan port buffers"
