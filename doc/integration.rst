@@ -358,7 +358,8 @@ Open items
 ----------
 
 - Slew: 5 pins at SS are over the 320 ps limit (worst 340.3 ps), on two
-  nets of the output unit behind ``AO22x1`` gates, and 21 ``SE`` pins on the
+  nets of the output unit behind ``AO22x1`` gates 108 to 120 um from their
+  loads, and 21 ``SE`` pins on the
   ``scan_en`` tree at FF (worst 329.3 ps); TT passes. The repair needs
   larger cells and routing.
 - The sign-off deck marks 46 M4 spacings inside the kit's SRAM abstracts,

@@ -162,13 +162,19 @@ on release 1.0. ``record`` passed against ``runs/signoff.csv``.
 
 The slew misses:
 
-- SS: 5 pins on two nets of the output unit, again an ``AO22x1`` SLVT gate
-  driving two loads about 108 um east of it (``_202334_`` at x = 161 um,
-  ``u_lvl_out.beat_data[105]``, to ``_203807_`` and ``_203187_`` at
-  x = 269 um), 340.3 ps. The 20% margin did not take them, so their global
-  routes estimate these wires well below what the route made of them. A
-  limit on the length that such a gate drives, or the output unit's beat
-  multiplexer placed nearer its loads, is the next step; neither is tried.
+- SS: 5 pins on two nets of the output unit, each again an ``AO22x1`` SLVT
+  gate driving two loads 108 to 120 um east of it (``_202334_`` at
+  x = 161 um, ``u_lvl_out.beat_data[105]``, to ``_203807_`` and
+  ``_203187_`` at x = 269 um, 340.3 ps; ``_202409_`` at x = 145 um,
+  ``beat_data[42]``, to x = 266 um, 329.1 ps). A probe on the repair stage's last database
+  (``route_repair.odb``, routed globally again, SS) read 295.9 ps at
+  ``_202334_/Y`` and 305.3 ps at ``_203807_/A1``: over the 256 ps that the
+  20% margin aims at, so ``repair_design`` left a net that its margin
+  covered, and why is not found (it may have run on an earlier shape of the
+  net, before setup and hold repair). The route then added 35 ps. A limit on
+  the length that such a gate drives, a check after the hold session, or the
+  output unit's beat multiplexer placed nearer its loads is the next step;
+  none is tried.
 - FF: 21 ``SE`` pins of the rate unit's registers on the ``scan_en`` tree,
   worst 329.3 ps (309.2 ps at TT, within the limit at SS). On release 1.0
   the same pins read 309.0 ps at FF.

@@ -134,12 +134,13 @@ the route.
 ## Open items
 
 - Slew: 5 pins at SS are over 320 ps (worst 340.3 ps) on two nets of the
-  output unit, each an `AO22x1` SLVT gate driving loads about 108 um away,
+  output unit, each an `AO22x1` SLVT gate driving loads 108 to 120 um away,
   and 21 `SE` pins on the `scan_en` tree are over at FF (worst 329.3 ps);
-  TT passes. The repair before the route did not take them at a 20% margin
-  on the global route's estimate. A limit on the length that such a gate
-  drives and more margin on the `scan_en` tree, each with another route
-  (about 2 h), are the next steps; neither is tried.
+  TT passes. The global route's estimate after the repair before the route
+  put the worst at 305 ps, over the 256 ps that its 20% margin aims at, yet
+  `repair_design` left it; the cause is not found. A limit on the length
+  that such a gate drives and more margin on the `scan_en` tree, each with
+  another route (about 2 h), are the next steps; neither is tried.
 - DRC (`tool:` row): the 46 markers of M4.S.2 lie between two shapes of
   the kit's SRAM abstract, a signal pin at the macro's edge and the same
   macro's M4 supply pin 24 nm from it, once a wire lands on the pin.
