@@ -40,6 +40,7 @@ switch $step {
     report_worst_slack -min >> $report
     global_route -start_incremental
     free_scan_enable
+    set_max_fanout $::env(ROUTE_MAX_FANOUT) [current_design]
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
     global_route -end_incremental
     set wide [wide_nets $name $::env(ROUTE_SPLIT_MARGIN)]
@@ -57,6 +58,7 @@ switch $step {
     report_worst_slack -min >> $report
     global_route -start_incremental
     free_scan_enable
+    set_max_fanout $::env(ROUTE_MAX_FANOUT) [current_design]
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
     read_constraints func
     repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
