@@ -166,11 +166,13 @@ ROUTE_SPLIT_MARGIN = 25
 # (record "Single-route flow"): a step of at least 16% from this estimate to the routed wires for the worst of them.
 # At 20% the next layout kept two AO22x1 nets of 108 and 120 um that the estimate had put at 254 ps and the
 # extracted wires at 340 ps, a step of 34%, so 30% is the least that brings them under the limit (record "Slew
-# margin and fanout before the route").
+# margin and scan_en leaves").
 ROUTE_SLEW_MARGIN = 30
-# The same repair holds every net to ROUTE_MAX_FANOUT loads. The scan_en leaves of 68 to 105 SE pins read 204 ps on
-# the estimate and 302 to 332 ps extracted at SS, along wires that the estimate takes for shorter and less resistive.
-ROUTE_MAX_FANOUT = 32
+# A scan_en leaf with more than ROUTE_SCAN_ENABLE_LOADS loads is split into groups of at most that many. The leaves
+# of 68 to 105 SE pins read 204 ps on the estimate and 302 to 332 ps extracted at SS, along wires that the estimate
+# takes for shorter and less resistive. A fanout limit of 32 on every net in repair_design instead put chains of
+# BUFx2 on data nets and took setup on this estimate from -9 to -866 ps (record "Slew margin and scan_en leaves").
+ROUTE_SCAN_ENABLE_LOADS = 32
 DETAIL_ROUTE_PASSES = 64
 DETAIL_ROUTE_MEMORY_GB = 96
 DETAIL_ROUTE_THREADS = 13
@@ -206,7 +208,7 @@ export ECO_TIE_SEPARATION_UM ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_SLEW_LIMIT_PS
 export ECO_CLOCK_SLEW_PS ECO_CLOCK_MOVE_UM ECO_CLOCK_BUFFERS
 
 export DETAIL_ROUTE_PASSES DETAIL_ROUTE_THREADS ECO_ROUTE_THREADS ROUTE_INPUT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SPLIT_MARGIN
-export ROUTE_SLEW_MARGIN ROUTE_MAX_FANOUT
+export ROUTE_SLEW_MARGIN ROUTE_SCAN_ENABLE_LOADS
 
 # FILL
 # Every threshold flavour has its own fillers, because a gap takes the implant of the cells beside it.

@@ -142,7 +142,30 @@ proc wide_nets {name margin} {
   return $wide
 }
 
-proc split_wide_nets {name wide} {
+# The scan_en leaves with more than LIMIT loads, most of them SE pins, each with its loads.
+proc scan_enable_nets {limit} {
+  set enables [dict create]
+  set sta_nets [dict create]
+  foreach pin [get_pins */SE] {
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    dict incr enables $db_net
+    dict set sta_nets $db_net $net
+  }
+  set found [dict create]
+  dict for {db_net count} $enables {
+    set loads [get_pins -of_objects [dict get $sta_nets $db_net] -filter "direction == input"]
+    if {[llength $loads] > $limit && 2 * $count > [llength $loads] && [$db_net getSigType] ne "CLOCK"} {
+      dict set found $db_net $loads
+    }
+  }
+  return $found
+}
+
+proc split_wide_nets {name wide {group_loads ""}} {
+  if {$group_loads eq ""} {
+    set group_loads $::env(ECO_SPLIT_LOADS)
+  }
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
   set split 0
@@ -154,7 +177,7 @@ proc split_wide_nets {name wide} {
       lappend placed [list $y $x [$inst findITerm [get_property $load lib_pin_name]]]
     }
     set placed [lsort -integer -index 0 $placed]
-    set groups [expr {int(ceil([llength $placed] / double($::env(ECO_SPLIT_LOADS))))}]
+    set groups [expr {int(ceil([llength $placed] / double($group_loads)))}]
     set size [expr {int(ceil([llength $placed] / double($groups)))}]
     for {set first 0} {$first < [llength $placed]} {incr first $size} {
       set group [lrange $placed $first [expr {$first + $size - 1}]]

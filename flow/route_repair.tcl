@@ -31,7 +31,8 @@ switch $step {
     # globally again after them. repair_design then works on that route; the wide nets and the clock leaves are
     # found by timing, and edited by odb last. A wide net is split where a pin is within ROUTE_SPLIT_MARGIN percent
     # of the slew limit on this estimate: the nets that the ECO rounds split (41 to 96 loads) came within 10% of it
-    # only on their routed wires, and at 10% this estimate showed none.
+    # only on their routed wires, and at 10% this estimate showed none. A scan_en leaf with more than
+    # ROUTE_SCAN_ENABLE_LOADS loads is split whatever its estimate, because the estimate reads such leaves a third low.
     detailed_placement
     repair_ties
     global_route
@@ -40,12 +41,13 @@ switch $step {
     report_worst_slack -min >> $report
     global_route -start_incremental
     free_scan_enable
-    set_max_fanout $::env(ROUTE_MAX_FANOUT) [current_design]
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
     global_route -end_incremental
     set wide [wide_nets $name $::env(ROUTE_SPLIT_MARGIN)]
+    set scan_enable [dict remove [scan_enable_nets $::env(ROUTE_SCAN_ENABLE_LOADS)] {*}[dict keys $wide]]
     set clock_actions [clock_leaf_actions]
     split_wide_nets $name $wide
+    split_wide_nets ${name}_scan_enable $scan_enable $::env(ROUTE_SCAN_ENABLE_LOADS)
     apply_clock_leaf_actions $clock_actions
     detailed_placement
   }
@@ -58,7 +60,6 @@ switch $step {
     report_worst_slack -min >> $report
     global_route -start_incremental
     free_scan_enable
-    set_max_fanout $::env(ROUTE_MAX_FANOUT) [current_design]
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
     read_constraints func
     repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
