@@ -457,16 +457,26 @@ SS, TT and FF together:
   routed. Each load gets a tie cell of its own beside it
   (``repair_tie_fanout``).
 - Slew, with the case analysis on ``scan_en`` and ``test_mode`` taken off,
-  so that the gate clones' SE pins are seen, and with a 20% margin
-  (``ROUTE_SLEW_MARGIN``). At 10% the release layout kept two ``AO22x1``
-  nets of the output unit that went 4 to 15 ps over the limit at SS on
-  their routed wires, a step of at least 16% from this estimate.
+  so that the gate clones' SE pins are seen, and with a 30% margin
+  (``ROUTE_SLEW_MARGIN``). The estimate reads long nets of weak drivers
+  low: at 10% the release layout kept two ``AO22x1`` nets of the output
+  unit that went 4 to 15 ps over the limit at SS once routed, and at 20%
+  the next layout kept two of 108 and 120 um that read 254 ps here and
+  340 ps routed, a step of 34%.
 - Wide nets. ``repair_design`` leaves some buffered nets of 40 to 96 loads
   spread over up to 50 um, which went over the limit once routed. Where a
   net of more than ``ECO_SPLIT_LOADS`` (12) loads has a pin within
   ``ROUTE_SPLIT_MARGIN`` (25%) of the limit, its loads are split by place
   into groups of up to 12, each behind its own ``ECO_SPLIT_BUFFER`` at the
   group's centre.
+- ``scan_en`` leaves. A net of more than ``ROUTE_SCAN_ENABLE_LOADS`` (32)
+  loads, most of them SE pins, is split the same way into groups of up to
+  32, whatever its estimate. Such leaves of 68 to 105 SE pins read 204 ps
+  here and 302 to 332 ps routed at SS. A fanout limit of 32 on every net
+  in ``repair_design`` did the same for these leaves, but it also chained
+  ``BUFx2`` buffers into data nets, and setup on this estimate fell to
+  -866 ps before the setup repair (record "Slew margin and scan_en
+  leaves").
 - Clock pins over 55 ps at TT (sign-off allows 60 ps). A leaf buffer more
   than 20 um from the centre of its sinks moves there, and any other takes
   the next drive in ``ECO_CLOCK_BUFFERS``. The tree builder left one gated

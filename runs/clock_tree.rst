@@ -266,3 +266,67 @@ estimates (369.4 ps latest at SS against 381.8 ps), so the trimmed tree is
 expected near 359 ps after the route, still over the 350 ps limit. The
 layout of the record "Slew margin, tree trim and scan port buffers" measures
 it.
+
+Band trim (trial, not in the layout)
+------------------------------------
+
+That layout measured 361.3 ps at SS (``final.spef``), and its latest
+registers sat behind delay buffers that the estimate had not put last. A
+scratch session at SS on its ``final.odb`` listed every register's clock
+path (53 delay buffers left):
+
+.. code-block:: text
+
+   361.3  g_side[22].descriptor[1]   behind delaybuf_18_clk, delaybuf_13_clk
+   360.8  u_cand.lambda_1[6]         behind delaybuf_26_clk, delaybuf_24_clk
+   359.9  buffer_data[528]           behind delaybuf_40_clk
+   registers over 350 ps: 1,732 of 24,361
+
+   delaybuf_13_clk  20 registers  358.2 to 361.3 ps  own delay 23.6 ps
+   delaybuf_24_clk  96 registers  353.1 to 360.8 ps  own delay 25.6 ps
+
+On the estimate at the tree stage the same buffers sat 1 to 10 ps under the
+latest register (372.6 ps), which had none, so the trim stopped after one.
+We wrote a wider rule: each round takes the registers within
+``CTS_TRIM_BAND`` (20 ps) of the latest, latest first, and removes the
+delay buffer nearest to the first of them that has a removable one. A
+buffer is removable when all its registers, less its delay, still arrive
+no earlier than the earliest register or the latest less ``CTS_TRIM_SKEW``
+(70 ps), whichever is lower. Replayed on the arrivals of the routed tree
+(each removed buffer's registers moved by its own delay, loads unchanged),
+the buffers that this rule picks on the stage's estimate would give
+356.6 ps latest, 9 registers over 350 ps, and 67.7 ps of skew. The rest
+over 350 ps is one gate clone's subtree with no delay buffer.
+
+The stage with the rule (six threads, on the same ``detail_place.odb``)
+removed 45 of 54 delay buffers in 45 rounds of about 30 s each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree (SS, placement estimate, whole stage)
+     - latest (ps)
+     - mean (ps)
+     - skew (ps)
+     - registers over 350 ps
+     - delay buffers
+   * - one delay buffer trimmed (in the layout)
+     - 370.7
+     - 345.7
+     - 66.5
+     - 9,217
+     - 53
+   * - band trim
+     - 369.1
+     - 332.3
+     - 61.2
+     - 1,792
+     - 9
+
+The setup slack at the stage's end was +2.3 ps (+5.0 ps with one buffer
+trimmed), and the worst hold -4.7 ps (-17.8 ps). The band trim is not in
+the layout. It moves the tree, and with it every stage after the tree, and
+a run from the tree stage with the route and the sign-off run takes longer
+than what was left of the session after the slew repair had been started
+(record "Slew margin and scan_en leaves"). Its replayed figure is still
+over the 350 ps limit.
