@@ -267,8 +267,8 @@ expected near 359 ps after the route, still over the 350 ps limit. The
 layout of the record "Slew margin, tree trim and scan port buffers" measures
 it.
 
-Band trim (trial, not in the layout)
-------------------------------------
+Band trim
+---------
 
 That layout measured 361.3 ps at SS (``final.spef``), and its latest
 registers sat behind delay buffers that the estimate had not put last. A
