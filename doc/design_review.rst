@@ -120,9 +120,9 @@ Most statuses come from three runs:
      - sign-off ``ir`` passes on the grid now built (M5 straps at 10.8 um):
        1.682% VDD and 1.568% VSS against 2.4% at the workload, with the
        macros at their stated figures, in the release 1.0 run (record
-       "Single-route flow") and on the layout after it (record "Slew margin,
-       tree trim and scan port buffers"), as on the second ECO round's
-       layout. The first
+       "Single-route flow") and on the two layouts after it (records "Slew
+       margin, tree trim and scan port buffers" and "Slew margin and scan_en
+       leaves"), as on the second ECO round's layout. The first
        layout, with M5 straps at 5.4 um, read 0.90% VDD and 1.02% VSS.
    * - DR-10
      - medium
@@ -138,9 +138,10 @@ Most statuses come from three runs:
        endpoints miss, 846 of them scan inputs and three of them data inputs
        of the coefficient macros. With the 20 ps aim, hold passes at SS, TT
        and FF in the release 1.0 run (+25.8, +14.6 and +1.6 ps, record
-       "Single-route flow") and on the layout after it (+14.3, +8.8 and
-       +3.4 ps, record "Slew margin, tree trim and scan port buffers"), as
-       in the whole runs of the two ECO rounds.
+       "Single-route flow"), on the layout after it (+14.3, +8.8 and
+       +3.4 ps, record "Slew margin, tree trim and scan port buffers") and on
+       the next (+15.4, +9.3 and +3.7 ps, record "Slew margin and scan_en
+       leaves"), as in the whole runs of the two ECO rounds.
    * - DR-11
      - low
      - The trellis registers more flip-flops than estimated.

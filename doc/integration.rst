@@ -11,9 +11,9 @@ these notes give what the chip needs to place, clock, supply and test it.
 
 The block is not signed off. Pin positions below come from the first routed
 layout (flow at commit 5b8ad9b on the RTL of 4359f05), whose pin constraints
-every later layout keeps. Clock, drop and view figures come from the layout
-after release 1.0 (flow at d87bda6, record "Slew margin, tree trim and scan
-port buffers"), unless a row names another run.
+every later layout keeps. Clock, drop and view figures come from the second
+layout after release 1.0 (flow at d1005fd, record "Slew margin and scan_en
+leaves"), unless a row names another run.
 
 Outline and pins
 ----------------
@@ -87,8 +87,10 @@ counters is held still while the APB side takes it (plan, section "Clocks,
 resets and test").
 
 The figures are from ``make check-clock`` on ``final.odb`` with ``final.spef``,
-the layout after release 1.0 (flow at d87bda6, record "Slew margin, tree
-trim and scan port buffers"); release 1.0 gave 369.4 ps and 74.5 ps at SS.
+the second layout after release 1.0 (flow at d1005fd, record "Slew margin
+and scan_en leaves"), whose tree is that of the layout before it (361.3 ps
+and 64.8 ps at SS); release 1.0 gave 369.4 ps and 74.5 ps at SS. The
+arrivals carry the constraints' 5% late derate.
 The specification's limits are 350 ps insertion delay and 80 ps skew, binding
 at SS.
 
@@ -101,20 +103,20 @@ at SS.
      - skew, all sinks
      - skew, registers alone
    * - SS
-     - 361.3 ps (miss)
-     - 334.9 ps
-     - 64.8 ps
-     - 64.8 ps
+     - 360.1 ps (miss)
+     - 334.0 ps
+     - 63.1 ps
+     - 63.1 ps
    * - TT
-     - 285.9 ps
-     - 263.1 ps
-     - 53.0 ps
-     - 53.0 ps
+     - 288.5 ps
+     - 262.4 ps
+     - 55.2 ps
+     - 55.2 ps
    * - FF
-     - 247.7 ps
-     - 223.7 ps
-     - 50.2 ps
-     - 50.2 ps
+     - 250.1 ps
+     - 223.2 ps
+     - 53.3 ps
+     - 52.5 ps
 
 The figures are from ``make check-clock`` on ``final.spef``. The macro clock
 pins are taken off the tree and fed about 20 ps ahead of the mean register
@@ -269,9 +271,13 @@ at integration.
      - VDD
      - VSS
      - run
-   * - layout after release 1.0 (flow at d87bda6), peak workload (91.70 mW at TT)
+   * - second layout after release 1.0 (flow at d1005fd), peak workload (91.74 mW at TT)
      - 1.682% (11.8 mV), worst at lane 0's table macro (75.0, 51.3 um)
      - 1.568% (11.0 mV), same place
+     - sign-off ``ir``, record "Slew margin and scan_en leaves"
+   * - layout after release 1.0 (flow at d87bda6), peak workload (91.70 mW at TT)
+     - 1.682% (11.8 mV)
+     - 1.568% (11.0 mV)
      - sign-off ``ir``, record "Slew margin, tree trim and scan port buffers"
    * - release 1.0 layout, peak workload (91.68 mW at TT)
      - 1.682% (11.8 mV)
@@ -305,10 +311,10 @@ at integration.
 Percentages are of 0.70 V. The macros are counted at the specification's
 figures (4.0, 2.5 and 1.2 mW), so the macro share is an estimate.
 
-The drop maps below are from the run of the record "Slew margin, tree trim
-and scan port buffers" (``make drop-maps``, ``scripts/drop_map.py``, from the
-node voltages of that run's ``ir`` check); release 1.0's worst points were the
-same, to the figures given below.
+The drop maps below are from the run of the record "Slew margin and scan_en
+leaves" (``make drop-maps``, ``scripts/drop_map.py``, from the node voltages
+of that run's ``ir`` check); the worst points of release 1.0 and of the layout
+after it were the same, to the figures given below.
 Each pixel is 1 um and shows the worst drop of the cell terminals in it, from
 blue (none) to red (the rail's worst); the macros' areas are dark, since
 each macro is one node at its supply terminal. The worst point of both
@@ -340,8 +346,8 @@ Views
 - ``rdoq_func.sdc`` and ``rdoq_shift.sdc``, the constraints of each mode.
 
 The views need the whole flow first (``make final``), which takes hours.
-They were built from the layout after release 1.0 (flow at d87bda6, record
-"Slew margin, tree trim and scan port buffers") and read back: the abstract
+They were built from the second layout after release 1.0 (flow at d1005fd,
+record "Slew margin and scan_en leaves") and read back: the abstract
 under a top that holds one instance, the netlists and each mode's
 constraints on their own. Every judged port group of each model agrees with
 the flat block's port timing within 5 ps; the ``scan_*`` outputs' latest
@@ -357,16 +363,11 @@ from their pins.
 Open items
 ----------
 
-- Slew: 5 pins at SS are over the 320 ps limit (worst 340.3 ps), on two
-  nets of the output unit behind ``AO22x1`` gates 108 to 120 um from their
-  loads, and 21 ``SE`` pins on the
-  ``scan_en`` tree at FF (worst 329.3 ps); TT passes. The repair needs
-  larger cells and routing.
 - The sign-off deck marks 46 M4 spacings inside the kit's SRAM abstracts,
   between a signal pin and the macro's own supply pin; the block's own M4
   keeps its spacing to the macros' supply pins (``make check-macro-pins``).
-- Insertion delay at SS (361.3 ps) misses 350 ps.
-- Setup and hold pass with 14.4 ps at SS and 3.4 ps at FF.
+- Insertion delay at SS (360.1 ps) misses 350 ps.
+- Setup and hold pass with 18.3 ps at SS and 3.7 ps at FF.
 - The mutant check catches 25 of 30 general mutants against a bar of 26.
 - Mixed streams run at 0.55 coefficients per lane per cycle against the 0.99
   goal (review item DR-12).

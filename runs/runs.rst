@@ -282,3 +282,27 @@ something are beside this file.
        47.8 GB); 46 sign-off DRC markers
      - 21,953 (sign-off)
      - "Slew margin, tree trim and scan port buffers"
+   * - repair before the route with a fanout limit of 32 on every net
+       (flow at 9b4c432, from the repair before the route)
+     - 2
+     - repair before the route, stopped in its hold session
+     - -866.2 before the setup repair, -16.3 after (estimate)
+     - -280 (estimate)
+     - not measured
+     - 0
+     - not run
+     - not measured
+     - "Slew margin and scan_en leaves"
+   * - slew margin 30% and ``scan_en`` leaves over 32 loads split before the
+       route (flow at d1005fd, from the repair before the route)
+     - 2
+     - final, GDS, whole sign-off run (SIGNOFF FAIL, 23 passed, on a stale
+       pending row; see the record for the second run)
+     - +18.3 (sign-off)
+     - 0
+     - +3.7 (FF, sign-off)
+     - 0
+     - 0 router violations after 5 passes (2 h 05 min, 13 threads,
+       47.8 GB); 46 sign-off DRC markers
+     - 22,048 (sign-off)
+     - "Slew margin and scan_en leaves"

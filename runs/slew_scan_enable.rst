@@ -87,3 +87,120 @@ The run reused the previous layout's synthesis, floorplan, grid,
 placement, scan, tree and global route (flow at d87bda6), copied from its
 build folder, since none of their inputs had changed. ``make signoff``
 rebuilt from the repair before the route on.
+
+The repair before the route added 2,174 cells in its first session (2,133
+with the fanout limit, 1,379 on the layout before): ``repair_design`` found
+839 slew violations at the 30% margin and inserted 1,005 buffers in 503
+nets and resized 357 cells, no net was wide at the 25% split margin, 346
+``scan_en`` leaves were split with 905 buffers, and 276 tie cells went in.
+Setup on the estimate was +7.6 ps after the setup session (+10.0 ps on the
+layout before) and -9.2 ps after the hold session's 599 buffers (-3.5 ps).
+The route ended with 0 violations after 5 passes:
+
+.. code-block:: text
+
+   pass      0      1      2    3   4
+   left 34,149  3,937  2,335   32   0     2 h 04 min 46 s, 13 threads, peak 47.8 GB
+
+The Vt swap on the extracted wires took setup at SS from -21.4 to +18.1 ps
+with 202 cells to SLVT and left 5 pins within 10% of the slew limit, the
+worst at 294.9 ps.
+
+Results
+-------
+
+``make signoff`` on a clone at commit d1005fd, from the repair before the
+route on (3 h 33 min with the own checks beside the sign-off run). The
+sign-off run said SIGNOFF FAIL, 23 passed: every slew and capacitance item
+passed at every corner, and ``electrical`` failed only because the pending
+list still held its row, which the sign-off run reports as a failure once
+nothing fails under a row. The row is gone, and the sign-off run was
+repeated on the same layout with the new list (section "Second sign-off
+run").
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off unless named)
+     - layout before (flow at d87bda6)
+     - this layout (flow at d1005fd)
+   * - slew, worst pin at SS, TT, FF (limit 320 ps)
+     - 340.3 (5 over), 309.2, 329.3 (21 over)
+     - 284.4, 260.9, 270.1 ps
+   * - setup at SS
+     - +14.4 ps
+     - +18.3 ps
+   * - hold at SS, TT, FF
+     - +14.3, +8.8, +3.4 ps
+     - +15.4, +9.3, +3.7 ps
+   * - insertion delay, mean, skew at SS (``make check-clock``)
+     - 361.3, 334.9, 64.8 ps
+     - 360.1, 334.0, 63.1 ps
+   * - clock-pin slew at TT, port skew at SS
+     - 51.7, 35.1 ps
+     - 54.4, 33.9 ps
+   * - IR drop VDD, VSS at the workload; power
+     - 1.682%, 1.568%; 91.70 mW
+     - 1.682%, 1.568%; 91.74 mW
+   * - cells placed, SLVT share (``make check-slvt``)
+     - 144,071, 20.58%
+     - 144,798, 20.44%
+   * - cell area, wire length
+     - 21,953 um2, not recorded
+     - 22,048 um2, 874,900 um
+   * - router violations
+     - 0 after 7 passes, 2 h 09 min, 47.8 GB
+     - 0 after 5 passes, 2 h 05 min, 47.8 GB
+
+The other items came out as on the layout before: ``rtl`` left the same
+44 cycle-0 differences on trellis ``end_cost`` registers and ``drc`` the
+same 46 M4.S.2 markers inside the SRAM abstracts, both ``tool:`` rows;
+``mutants`` stayed at 25 of 30 and ``goals`` at a mixed-stream rate of
+0.5458. Of the own checks, only ``check-clock`` failed (SS insertion); the
+scan shift (12 of 12 chains), the four-state run, the SLVT share, the
+macro pin spacing, the floorplan check and the hand-off views passed.
+
+The ten worst setup paths of each mode at SS on the flow's own extraction
+(``make worst-paths``; the flow reads setup 7 ps lower than sign-off):
+
+.. code-block:: text
+
+   mode    slack ps stages  startpoint -> endpoint
+   func        10.9     13  lvl_ready -> u_lvl_out.u_skid.spare_data[118]$_DFFE_PP_/D
+   func        11.6     13  lvl_ready -> u_lvl_out.u_skid.spare_data[120]$_DFFE_PP_/D
+   func        12.4     13  lvl_ready -> u_lvl_out.u_skid.spare_data[107]$_DFFE_PP_/D
+   func        12.5     13  lvl_ready -> u_lvl_out.u_skid.spare_data[108]$_DFFE_PP_/D
+   func        12.7     13  lvl_ready -> u_lvl_out.u_skid.spare_data[103]$_DFFE_PP_/D
+   func        12.7     13  lvl_ready -> u_lvl_out.u_skid.spare_data[123]$_DFFE_PP_/D
+   func        15.3     13  lvl_ready -> u_lvl_out.u_skid.spare_data[15]$_DFFE_PP_/D
+   func        15.3     13  lvl_ready -> u_lvl_out.u_skid.spare_data[16]$_DFFE_PP_/D
+   func        16.1     13  lvl_ready -> u_lvl_out.u_skid.spare_data[121]$_DFFE_PP_/D
+   func        16.2     13  lvl_ready -> u_lvl_out.u_skid.spare_data[23]$_DFFE_PP_/D
+   shift      481.9      6  rst_n -> u_apb_regs.u_reset_sync.meta$_DFF_P_/D
+   shift      988.9      2  u_apb_regs.acknowledge$_DFFE_PP_/QN -> u_apb_regs.u_acknowledge_sync.meta$_DFF_P_/D
+   shift      993.4      2  u_apb_regs.request$_SDFFE_PP0P_/QN -> u_apb_regs.u_request_sync.meta$_DFF_P_/D
+   shift     4851.0     18  rst_n -> u_lane_gen[0].u_lane.slot_address[0][1]$_DFFE_PP_/D
+   shift     4862.0     26  rst_n -> u_lane_gen[1].u_lane.g_traceback[1].u_traceback.classes[10]$_DFFE_PP_/D
+
+Not done: the band trim of the record "Clock tree structure" is not in this
+layout, and the run again reused the earlier stages instead of starting
+from a fresh clone.
+
+Second sign-off run
+-------------------
+
+``signoff run signoff/rdoq.toml --out build/signoff/rdoq -j 14`` on the same
+layout in the same clone, after the pending list had lost its
+``electrical`` row (commit 7e3bf14), took 44 min:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1212 s
+   OPEN  mutants      1 of 2 items passed
+   OPEN  rtl          6 of 7 items passed
+   OPEN  drc          3 of 4 items passed
+   OPEN  goals        2 of 3 items passed
+   SIGNOFF OPEN rdoq (not signed off): 24 passed; open: mutants, rtl, drc, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the first run's to the digits given above. The own
+checks were not repeated.

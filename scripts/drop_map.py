@@ -4,6 +4,7 @@
 cell terminals inside it, from blue (no drop) to red (the rail's worst), and the worst point is marked and named."""
 import argparse
 import csv
+import os
 import subprocess
 import sys
 
@@ -78,4 +79,5 @@ label = (f"{args.net} static drop, worst {1000 * worst[0]:.1f} mV ({100 * worst[
 subprocess.run(["convert", ppm, "-scale", f"{100 * args.scale}%", "-gravity", "south", "-background", "white",
                 "-splice", "0x24", "-font", args.font, "-pointsize", "14", "-annotate", "+0+4", label, "-colors", "64", args.out],
                check=True)
+os.remove(ppm)
 print(f"{args.out}: {count} nodes, {label}")
