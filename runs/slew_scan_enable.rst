@@ -38,18 +38,20 @@ settings), with the extracted wires of the routed layout (``final.odb`` and
      - 295.7
      - 17.8, 10.4
 
-Neither net changed between the global route and the final layout (same
-cells, same places). Two kinds of net make up every pin that the routed
-layout put within 10% of the limit:
+The two ``AO22x1`` nets did not change between the global route and the
+final layout (same cells, same places). The 20 nets with a pin that the
+routed layout put within 10% of the limit were of three kinds:
 
 - Long nets of x1 drivers (``AO22x1``, ``AOI21x1``, ``INVx1`` and one
-  flip-flop output) with one or two loads. The repair worked 20% below the
-  limit, 256 ps, and the worst of them read 254 ps in its session. Routed,
+  flip-flop output) with one or two loads (7 nets). The repair worked
+  20% below the limit, 256 ps, and the worst of them read 254 ps in its session. Routed,
   it read 340 ps, a step of 34%.
-- ``scan_en`` leaves of 68 to 105 SE pins behind a ``BUFx24``. The
-  extracted wire has half the estimated capacitance, yet the far pins'
+- ``scan_en`` leaves of 68 to 105 SE pins behind a ``BUFx24`` (11 nets).
+  The extracted wire has half the estimated capacitance, yet the far pins'
   slew is half again as high, so the step comes from the wire's
   resistance along a spread net, which the estimate does not see.
+- Two buffer nets of 69 and 105 loads, whose worst pins read 303 and
+  307 ps.
 
 Fix
 ---
@@ -59,9 +61,10 @@ Fix
 - A first run also held every net to 32 loads (``set_max_fanout`` ahead of
   ``repair_design``). The repair found 733 slew and 633 fanout violations,
   inserted 2,133 buffers in 1,021 nets, and the split of wide nets then
-  took 641 more. Setup on the estimate fell from -9.2 ps to -866.2 ps,
-  through data nets where the fanout repair had chained ``BUFx2`` buffers
-  of 22 and 32 loads between the existing wire buffers:
+  split 641 more nets (4,314 cells added in all). Setup on the estimate
+  fell from -9.2 ps to -866.2 ps, through data nets where the fanout
+  repair had chained ``BUFx2`` buffers of 22 and 32 loads between the
+  existing wire buffers:
 
   .. code-block:: text
 
@@ -88,7 +91,7 @@ placement, scan, tree and global route (flow at d87bda6), copied from its
 build folder, since none of their inputs had changed. ``make signoff``
 rebuilt from the repair before the route on.
 
-The repair before the route added 2,174 cells in its first session (2,133
+The repair before the route added 2,174 cells in its first session (4,314
 with the fanout limit, 1,379 on the layout before): ``repair_design`` found
 839 slew violations at the 30% margin and inserted 1,005 buffers in 503
 nets and resized 357 cells, no net was wide at the 25% split margin, 346
