@@ -18,8 +18,9 @@ tree stage trims the builder's delay buffers by measurement, each `scan_out`
 pin has a port buffer, the repair before the route works 30% below the slew
 limit, and it splits every `scan_en` leaf of more than 32 loads (records
 "Slew margin, tree trim and scan port buffers" and "Slew margin and scan_en
-leaves"). Setup, hold at every corner, slew and capacitance at every corner,
-routing, LVS, the clock checks, IR drop and the hand-off views pass. Open
+leaves"). `signoff run` on it says SIGNOFF OPEN, 24 passed. Setup, hold at
+every corner, slew and capacitance at every corner, routing, LVS, sign-off's
+clock checks, IR drop and the hand-off views pass. Open
 are the insertion delay at SS, the mutant bar, the mixed-stream rate and two
 `tool:` items (DRC markers inside the kit's SRAM abstracts, and the `rtl`
 check's random runs). Every miss stands in `signoff/pending`.
