@@ -126,13 +126,67 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
+# TREE LEVEL BUFFERS
+# The builder gives every level of both trees, the gates' tree and the ungated registers' tree, the root buffer's
+# size. The levels above the leaves drive the trees' long wires, so each buffer whose loads are all buffers, below
+# the builder's root buffer and other than a delay buffer, takes CTS_LEVEL_BUFFER. On the band trim's tree (record
+# "Clock tree structure", section "Tree level buffers") this took the estimate's latest register from 369.1 to
+# 354.1 ps and the mean from 332.3 to 316.5 ps; a larger buffer loaded the level above more and gained nothing, as
+# did larger leaves.
+proc level_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  # The port's net feeds the clock pin buffer, and the pin buffer's net the builder's root and the delay buffers.
+  set nets [list [[$block findBTerm clk] getNet]]
+  set depth 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend next $output
+        if {$depth < 2 || [string match delaybuf_* [$inst getName]]} continue
+        set only_buffers 1
+        foreach load [$output getITerms] {
+          if {![$load isOutputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set only_buffers 0
+          }
+        }
+        if {$only_buffers} {
+          lappend found $inst
+        }
+      }
+    }
+    set nets $next
+    incr depth
+  }
+  return $found
+}
+set level_master [[ord::get_db] findMaster $::env(CTS_LEVEL_BUFFER)]
+set resized 0
+foreach inst [level_buffers] {
+  $inst swapMaster $level_master
+  incr resized
+}
+puts "$resized tree level buffers take $::env(CTS_LEVEL_BUFFER)"
+detailed_placement
+estimate_parasitics -placement
+
 # DELAY BUFFER TRIM
 # The tree builder balances the gates' subtrees and the ungated registers' tree with chains of delay buffers
 # (delaybuf_*), and overshoots: on the release layout the 1,814 ungated registers sat behind five of them and arrived
 # up to 10 ps after the latest gated register, which set the insertion delay (369.4 ps at SS; record "Clock tree
-# structure", section "Delay buffer trim"). Each round times the tree, takes the latest register and removes the
-# delay buffer nearest to it on its clock path whose registers, all of them, still arrive no earlier than the
-# earliest register once the buffer's own delay is gone. The rounds end when the latest register has no such buffer.
+# structure", section "Delay buffer trim"). Each round times the tree and takes the registers within CTS_TRIM_BAND ps
+# of the latest, latest first. The first of them with a removable delay buffer on its clock path loses the one
+# nearest to it. A buffer is removable when all its registers, once its own delay is gone, still arrive no earlier
+# than the earliest register or the latest less CTS_TRIM_SKEW ps, whichever is lower. The rounds end when no register
+# in the band has such a buffer. The band is wider than one register because the routed tree orders the late
+# branches differently from this estimate: on the layout after release 1.0 the latest registers sat behind delay
+# buffers that the estimate had put 10 ps under its latest.
 proc clock_driver {iterm} {
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} {
@@ -181,32 +235,34 @@ proc trim_delay_buffers {} {
   while {1} {
     estimate_parasitics -placement
     set arrivals [dict create]
-    set latest NULL
-    set latest_arrival -1e9
     foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
-      set arrival [get_property $pin arrival_max_rise]
-      set iterm [sta::sta_to_db_pin $pin]
-      dict set arrivals $iterm $arrival
-      if {$arrival > $latest_arrival} {
-        set latest_arrival $arrival
-        set latest $iterm
-      }
+      dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
     }
+    set latest_arrival [tcl::mathfunc::max {*}[dict values $arrivals]]
     set earliest_arrival [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set floor [expr {min($earliest_arrival, $latest_arrival - $::env(CTS_TRIM_SKEW))}]
+    set band [lsort -real -decreasing -stride 2 -index 1 $arrivals]
     set chosen NULL
-    for {set driver [clock_driver $latest]} {$driver ne "NULL"} {set driver [clock_driver [clock_input $driver]]} {
-      if {![string match delaybuf_* [$driver getName]]} continue
-      set gain [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
-                      - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-      set lowest [tcl::mathfunc::min {*}[arrivals_below $driver $arrivals]]
-      if {$lowest - $gain >= $earliest_arrival} {
-        set chosen $driver
-        break
+    set checked {}
+    foreach {register arrival} $band {
+      if {$arrival < $latest_arrival - $::env(CTS_TRIM_BAND)} break
+      for {set driver [clock_driver $register]} {$driver ne "NULL"} {set driver [clock_driver [clock_input $driver]]} {
+        if {![string match delaybuf_* [$driver getName]] || [dict exists $checked $driver]} continue
+        dict set checked $driver 1
+        set gain [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
+                        - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+        set lowest [tcl::mathfunc::min {*}[arrivals_below $driver $arrivals]]
+        if {$lowest - $gain >= $floor} {
+          set chosen $driver
+          set chosen_register $register
+          break
+        }
       }
+      if {$chosen ne "NULL"} break
     }
-    puts [format "trim round %d: latest %.1f ps at %s, earliest %.1f ps, %s" $removed $latest_arrival \
-      "[[$latest getInst] getName]/[[$latest getMTerm] getName]" $earliest_arrival \
-      [expr {$chosen eq "NULL" ? "no buffer to remove" : "removing [$chosen getName]"}]]
+    puts [format "trim round %d: latest %.1f ps, earliest %.1f ps, %s" $removed $latest_arrival $earliest_arrival \
+      [expr {$chosen eq "NULL" ? "no buffer to remove" : \
+        "removing [$chosen getName] above [[$chosen_register getInst] getName] at [format %.1f [dict get $arrivals $chosen_register]] ps"}]]
     if {$chosen eq "NULL"} break
     set input_net [[$chosen findITerm A] getNet]
     set output_net [[$chosen findITerm Y] getNet]
