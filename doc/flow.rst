@@ -411,14 +411,23 @@ After the tree:
   band, which the port's driver would otherwise carry.
 - The SDC is read again with ``clock_tree_built`` set, so that the port
   budgets count from the mean register arrival.
+- Every buffer of the two trees whose loads are all buffers (the levels
+  above the leaves), below the builder's root buffer and other than a delay
+  buffer, becomes ``BUFx16f_ASAP7_75t_SL`` (``CTS_LEVEL_BUFFER``). The
+  builder gives every level the root buffer's size (``BUFx12``), and the
+  levels drive the trees' long wires (record "Clock tree structure", section
+  "Tree level buffers").
 - Delay buffers are taken out by measurement. The builder pads the ungated
   registers' tree with a chain of five delay buffers and overshoots: those
   registers arrived up to 10 ps after the latest gated one and set the
-  insertion delay. Each round removes the delay buffer nearest the latest
-  register on its clock path whose registers all still arrive no earlier
-  than the earliest register without it, and the rounds end when the latest
-  register has no such buffer (record "Clock tree structure", section "Delay
-  buffer trim").
+  insertion delay. Each round takes the registers within 20 ps of the latest
+  (``CTS_TRIM_BAND``), latest first, and removes the delay buffer nearest to
+  the first of them that has a removable one on its clock path. A buffer is
+  removable when all its registers, without its delay, still arrive no
+  earlier than the earliest register or 70 ps under the latest
+  (``CTS_TRIM_SKEW``), whichever is lower. The rounds end when no register in
+  that band has such a buffer (record "Clock tree structure", sections
+  "Delay buffer trim" and "Band trim").
 - Each macro gets an SLVT buffer beside its clock pin, fed from the register
   tree (reached from the clock through buffers only) at the net that puts the
   macro 20 ps ahead of the mean register arrival. The choice is measured and

@@ -324,9 +324,169 @@ removed 45 of 54 delay buffers in 45 rounds of about 30 s each:
      - 9
 
 The setup slack at the stage's end was +2.3 ps (+5.0 ps with one buffer
-trimmed), and the worst hold -4.7 ps (-17.8 ps). The band trim is not in
-the layout. It moves the tree, and with it every stage after the tree, and
+trimmed), and the worst hold -4.7 ps (-17.8 ps). The band trim was not in
+that layout; the flow takes it from commit c0a8d2b on, with the level
+buffers of the next section. It moves the tree, and with it every stage after the tree, and
 a run from the tree stage with the route and the sign-off run takes longer
 than what was left of the session after the slew repair had been started
 (record "Slew margin and scan_en leaves"). Its replayed figure is still
 over the 350 ps limit.
+
+Tree level buffers
+------------------
+
+Runs: scratch sessions at SS on the band trim's ``cts.odb`` (the stage run
+above, placement-estimated wires, clock wires on M5), four or eight threads
+each; then two to four scratch runs of the clock tree stage on the same
+``detail_place.odb``, six threads each, stopped after the first trim round.
+The band trim's tree, stage by stage, on its latest register:
+
+.. code-block:: text
+
+   stage                          cell        wire in   cell delay  out (ps)
+   clock_pin_buffer               BUFx12       3.9      26.7        30.6
+   clkbuf_0_clk (builder's root)  BUFx12      15.9      34.6        81.1
+   four levels of the gates' tree BUFx12      4 to 5    26 to 29   207.0
+   clkbuf_leaf_48_clk             BUFx8       29.3      42.8       279.1
+   gate clone u_icg_clone_112     ICGx2        2.7      17.2       299.0
+   the clone's root buffer        BUFx12       0.2      23.7       322.9
+   the clone's leaf buffer        BUFx12       4.2      30.2       357.3
+   register clock pin                         11.8                 369.1
+
+   leaf buffers of the gates' tree: 204 BUFx8, 26.8 to 48.6 ps (median 37.3)
+   leaf buffers of the registers' tree: 61 BUFx8, 34.5 to 46.8 ps
+
+Four ideas were tried against it. Each row is one change on that tree,
+measured at once (latest, mean and earliest register arrival, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - latest
+     - mean
+     - earliest
+     - outcome
+   * - none (band trim)
+     - 369.1
+     - 332.3
+     - 300.9
+     -
+   * - every leaf buffer ``BUFx12``
+     - 370.7
+     - 333.1
+     - 302.6
+     - worse: the leaves sit at the end of long wires, and a larger input
+       slows the wire more than the stronger output gains
+   * - every leaf buffer ``BUFx16f``
+     - 377.3
+     - 336.4
+     - 305.2
+     - worse, as above
+   * - each gate drives its registers directly (subtree removed), gate
+       ``ICGx4`` / ``ICGx5``
+     - 372.3 / 363.8
+     - 318.5 / 315.4
+     - 284.9 / 283.9
+     - not taken: clock-pin slew up to 227 / 208 ps at SS, on groups spread
+       over up to 160 um; the latest gates are such groups
+   * - clock pin buffer ``BUFx24``, then also the root
+     - 369.8, 369.4
+     - 333.0, 332.7
+     - 301.7, 301.4
+     - no gain
+   * - the gates' tree's four levels ``BUFx24``
+     - 369.3
+     - 332.3
+     - 300.4
+     - no gain: the larger input loads the level above
+   * - the gates' tree's four levels ``BUFx16f``
+     - 362.5
+     - 318.2
+     - 285.4
+     - gain; the latest register is then an ungated one
+   * - and the registers' tree's levels ``BUFx16f``
+     - 354.1
+     - 316.5
+     - 285.4
+     - gain; 40 registers over 350 ps, all below gate clone 112
+   * - and every leaf of the gates' tree ``BUFx12``
+     - 355.4
+     - 317.2
+     - 286.8
+     - no gain
+   * - and every gate's root buffer ``BUFx16f`` (leaves as built)
+     - 352.6
+     - 315.7
+     - 285.4
+     - 1.5 ps for 814 larger buffers; not taken
+
+Two ideas changed the gate clones, run as the whole stage and stopped after
+the first trim round (latest and earliest on the estimate, against 382.6 and
+307.0 ps with the flow's 589 clones of at most 32 registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clones
+     - count
+     - latest
+     - earliest
+   * - groups also halved until the half-perimeter of their box is at most
+       50 um (the builder's cluster diameter)
+     - 753
+     - 405.4
+     - 339.6
+   * - the same at 40 um
+     - 955
+     - 421.3
+     - 350.6
+   * - at most 64 registers a clone
+     - 217
+     - 448.2
+     - 335.8
+   * - at most 48 registers a clone
+     - 321
+     - 384.9
+     - 322.0
+
+More gates gave the gates' tree more depth, and fewer gave each gate a
+deeper subtree; 32 registers a clone stays. None of these four is taken.
+
+The stage now sizes every level buffer of both trees (a buffer whose loads
+are all buffers, below the builder's root, other than a delay buffer) as
+``BUFx16f``, then runs the band trim (flow notes, section "Clock tree";
+commit c0a8d2b). On the same ``detail_place.odb``, eight threads, it resized
+41 level buffers and removed 37 of 54 delay buffers in 38 rounds; the trim
+ended at 358.2 ps latest. At the stage's end (after the macro clocks and
+the setup and hold repair), a scratch session on its ``cts.odb`` read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree (SS, placement estimate, whole stage)
+     - latest (ps)
+     - mean (ps)
+     - earliest (ps)
+     - skew (ps)
+     - registers over 350 ps
+   * - band trim (above)
+     - 369.1
+     - 332.3
+     - 307.9
+     - 61.2
+     - 1,792
+   * - level buffers and band trim (flow at c0a8d2b)
+     - 362.5
+     - 318.5
+     - 296.6
+     - 65.9
+     - 30
+
+The 30 registers over 350 ps are below two gate clones of lane 0's forward
+gate whose 32 registers each are spread (``u_icg_clone_114`` over a box of
+160 um half-perimeter, ``u_icg_clone_112`` over 99 um). On the layout of the
+record "Slew margin and scan_en leaves" the tree stage's estimate had put the
+latest register of those two subtrees 18.7 and 12.5 ps above its routed
+arrival (348.7 against 330.0 ps, 369.1 against 356.6 ps). The routed layout of
+the record "Level buffers and band trim" measures this tree.
