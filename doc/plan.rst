@@ -537,8 +537,8 @@ Before the tree is built:
   split into compact groups of at most 32 by recursive bisection of their
   positions, and each clone, placed at its group's centre, takes one group.
   The forward-pass gate of a lane alone clocked about 3,900 registers, and
-  its subtree set the latency of the whole tree. A group of 32 is one leaf
-  cluster, so no gate has more than one buffer level below it.
+  its subtree set the latency of the whole tree. The builder still puts two
+  buffer levels below every gate, a root buffer and its leaf buffers.
 - Every gate and clone becomes ``ICGx2_ASAP7_75t_SL``. Synthesis maps the
   wrapper to the smallest RVT gate, which is a stage of every gated clock
   path.
@@ -552,7 +552,14 @@ keep the SLVT share under the specification's 32%, so the tree is built from
 SLVT. We aim for 300 ps of insertion and 60 ps of skew at the slow corner,
 against limits of 350 and 80 ps.
 
-After the tree each macro gets its own ``BUFx4_ASAP7_75t_SL`` beside its
+After the tree, the levels of both trees above the leaves (the builder gives
+them ``BUFx12``) become ``BUFx16f_ASAP7_75t_SL``, since they drive the
+trees' long wires, and the builder's delay buffers are trimmed by
+measurement: the builder pads the ungated registers' tree to the gates'
+depth and overshoots (flow notes, section "Clock tree", and the record
+"Clock tree structure").
+
+Each macro then gets its own ``BUFx4_ASAP7_75t_SL`` beside its
 clock pin. The buffer is fed from the register tree at the net that puts the
 macro 20 ps ahead of the mean register arrival, and the choice is
 measured and corrected in up to four rounds, to within 6 ps, since the wire
