@@ -306,3 +306,18 @@ something are beside this file.
        47.8 GB); 46 sign-off DRC markers
      - 22,048 (sign-off)
      - "Slew margin and scan_en leaves"
+   * - clock tree trials on the placement of the layouts after release 1.0:
+       band trim, larger leaf buffers, gates driving their registers directly, larger root and
+       level buffers, clone groups halved to 50 and 40 um, clone groups of
+       48 and 64, and the stage with level buffers and band trim (taken,
+       flow at c0a8d2b)
+     - 2
+     - clock tree (scratch sessions and stage runs)
+     - +1.6 (taken stage, placement estimate)
+     - 0
+     - -4.8 (before the scan hold stage)
+     - not run
+     - not run
+     - not measured
+     - "Clock tree structure", sections "Band trim" and "Tree level
+       buffers"
