@@ -120,9 +120,10 @@ Most statuses come from three runs:
      - sign-off ``ir`` passes on the grid now built (M5 straps at 10.8 um):
        1.682% VDD and 1.568% VSS against 2.4% at the workload, with the
        macros at their stated figures, in the release 1.0 run (record
-       "Single-route flow") and on the two layouts after it (records "Slew
-       margin, tree trim and scan port buffers" and "Slew margin and scan_en
-       leaves"), as on the second ECO round's layout. The first
+       "Single-route flow") and on the three layouts after it (records "Slew
+       margin, tree trim and scan port buffers", "Slew margin and scan_en
+       leaves" and "Level buffers and band trim", 1.681% and 1.567% on the
+       last), as on the second ECO round's layout. The first
        layout, with M5 straps at 5.4 um, read 0.90% VDD and 1.02% VSS.
    * - DR-10
      - medium
@@ -141,7 +142,11 @@ Most statuses come from three runs:
        "Single-route flow"), on the layout after it (+14.3, +8.8 and
        +3.4 ps, record "Slew margin, tree trim and scan port buffers") and on
        the next (+15.4, +9.3 and +3.7 ps, record "Slew margin and scan_en
-       leaves"), as in the whole runs of the two ECO rounds.
+       leaves") and on the one after (+23.0, +13.1 and +0.012 ps, record
+       "Level buffers and band trim"; there the macros came -13.1 to
+       31.3 ps ahead at the tree stage and one 41.9 ps ahead at SS after the
+       route, the earliest sink, with the skew at 78.3 ps against 80 ps), as
+       in the whole runs of the two ECO rounds.
    * - DR-11
      - low
      - The trellis registers more flip-flops than estimated.

@@ -11,9 +11,9 @@ these notes give what the chip needs to place, clock, supply and test it.
 
 The block is not signed off. Pin positions below come from the first routed
 layout (flow at commit 5b8ad9b on the RTL of 4359f05), whose pin constraints
-every later layout keeps. Clock, drop and view figures come from the second
-layout after release 1.0 (flow at d1005fd, record "Slew margin and scan_en
-leaves"), unless a row names another run.
+every later layout keeps. Clock, drop and view figures come from the third
+layout after release 1.0 (flow at c0a8d2b, record "Level buffers and band
+trim"), unless a row names another run.
 
 Outline and pins
 ----------------
@@ -87,10 +87,11 @@ counters is held still while the APB side takes it (plan, section "Clocks,
 resets and test").
 
 The figures are from ``make check-clock`` on ``final.odb`` with ``final.spef``,
-the second layout after release 1.0 (flow at d1005fd, record "Slew margin
-and scan_en leaves"), whose tree is that of the layout before it (361.3 ps
-and 64.8 ps at SS); release 1.0 gave 369.4 ps and 74.5 ps at SS. The
-arrivals carry the constraints' 5% late derate.
+the third layout after release 1.0 (flow at c0a8d2b, record "Level buffers
+and band trim"), whose tree stage sizes the level buffers up and trims the
+delay buffers over a band; the layout before it gave 360.1 ps and 63.1 ps at
+SS, and release 1.0 369.4 ps and 74.5 ps. The arrivals carry the
+constraints' 5% late derate.
 The specification's limits are 350 ps insertion delay and 80 ps skew, binding
 at SS.
 
@@ -103,25 +104,26 @@ at SS.
      - skew, all sinks
      - skew, registers alone
    * - SS
-     - 360.1 ps (miss)
-     - 334.0 ps
-     - 63.1 ps
-     - 63.1 ps
+     - 344.0 ps
+     - 307.6 ps
+     - 78.3 ps
+     - 61.5 ps
    * - TT
-     - 288.5 ps
-     - 262.4 ps
-     - 55.2 ps
-     - 55.2 ps
+     - 278.9 ps
+     - 244.7 ps
+     - 70.1 ps
+     - 57.7 ps
    * - FF
-     - 250.1 ps
-     - 223.2 ps
-     - 53.3 ps
-     - 52.5 ps
+     - 244.9 ps
+     - 211.4 ps
+     - 66.8 ps
+     - 56.3 ps
 
 The figures are from ``make check-clock`` on ``final.spef``. The macro clock
 pins are taken off the tree and fed about 20 ps ahead of the mean register
-arrival (-1 to 29 ps at the tree, ``cts_macro_clocks.txt``), inside the
-registers' spread at SS.
+arrival (-13.1 to 31.3 ps at the tree, ``cts_macro_clocks.txt``). At SS the
+earliest macro pin arrives 41.9 ps ahead of the mean and sets the earliest
+sink, so the skew over all sinks is 16.8 ps above the registers' own.
 
 Port timing budgets
 -------------------
@@ -271,9 +273,13 @@ at integration.
      - VDD
      - VSS
      - run
+   * - third layout after release 1.0 (flow at c0a8d2b), peak workload (91.57 mW at TT)
+     - 1.681% (11.8 mV), worst at lane 0's table macro (75.0, 51.3 um)
+     - 1.567% (11.0 mV), same place
+     - sign-off ``ir``, record "Level buffers and band trim"
    * - second layout after release 1.0 (flow at d1005fd), peak workload (91.74 mW at TT)
-     - 1.682% (11.8 mV), worst at lane 0's table macro (75.0, 51.3 um)
-     - 1.568% (11.0 mV), same place
+     - 1.682% (11.8 mV)
+     - 1.568% (11.0 mV)
      - sign-off ``ir``, record "Slew margin and scan_en leaves"
    * - layout after release 1.0 (flow at d87bda6), peak workload (91.70 mW at TT)
      - 1.682% (11.8 mV)
@@ -346,8 +352,8 @@ Views
 - ``rdoq_func.sdc`` and ``rdoq_shift.sdc``, the constraints of each mode.
 
 The views need the whole flow first (``make final``), which takes hours.
-They were built from the second layout after release 1.0 (flow at d1005fd,
-record "Slew margin and scan_en leaves") and read back: the abstract
+They were built from the third layout after release 1.0 (flow at c0a8d2b,
+record "Level buffers and band trim") and read back: the abstract
 under a top that holds one instance, the netlists and each mode's
 constraints on their own. Every judged port group of each model agrees with
 the flat block's port timing within 5 ps; the ``scan_*`` outputs' latest
@@ -366,8 +372,9 @@ Open items
 - The sign-off deck marks 46 M4 spacings inside the kit's SRAM abstracts,
   between a signal pin and the macro's own supply pin; the block's own M4
   keeps its spacing to the macros' supply pins (``make check-macro-pins``).
-- Insertion delay at SS (360.1 ps) misses 350 ps.
-- Setup and hold pass with 18.3 ps at SS and 3.7 ps at FF.
+- Insertion delay and skew at SS pass with 344.0 and 78.3 ps against 350
+  and 80 ps; the skew margin is 1.7 ps.
+- Setup and hold pass with 13.7 ps at SS and 0.012 ps at FF.
 - The mutant check catches 25 of 30 general mutants against a bar of 26.
 - Mixed streams run at 0.55 coefficients per lane per cycle against the 0.99
   goal (review item DR-12).

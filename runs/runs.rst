@@ -321,3 +321,15 @@ something are beside this file.
      - not measured
      - "Clock tree structure", sections "Band trim" and "Tree level
        buffers"
+   * - level buffers and band trim in the clock tree stage (flow at
+       c0a8d2b, from the tree stage)
+     - 2
+     - final, GDS, whole sign-off run (SIGNOFF OPEN, 24 passed)
+     - +13.7 (sign-off)
+     - 0
+     - +0.012 (FF, sign-off)
+     - 0
+     - 0 router violations after 9 passes (2 h 25 min, 13 threads,
+       47.8 GB); 46 sign-off DRC markers
+     - 22,044 (sign-off)
+     - "Level buffers and band trim"

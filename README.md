@@ -10,18 +10,20 @@ lanes (each running two interleaved units) and eight SRAM macros.
 
 ![routed layout](doc/figures/routed.png)
 
-The design is **not signed off**. The layout shown is the second after
+The design is **not signed off**. The layout shown is the third after
 release 1.0 (commit 46d52f3): the flow routes in detail once, after a repair
 stage on the global route's estimate, and a Vt swap on the extracted wires
-closes setup. Since release 1.0 the Vt swap may swap hold buffers, the clock
-tree stage trims the builder's delay buffers by measurement, each `scan_out`
-pin has a port buffer, the repair before the route works 30% below the slew
-limit, and it splits every `scan_en` leaf of more than 32 loads (records
-"Slew margin, tree trim and scan port buffers" and "Slew margin and scan_en
-leaves"). `signoff run` on it says SIGNOFF OPEN, 24 passed. Setup, hold at
-every corner, slew and capacitance at every corner, routing, LVS, sign-off's
-clock checks, IR drop and the hand-off views pass. Open
-are the insertion delay at SS, the mutant bar, the mixed-stream rate and two
+closes setup. Since release 1.0 the Vt swap may swap hold buffers, each
+`scan_out` pin has a port buffer, the repair before the route works 30%
+below the slew limit and splits every `scan_en` leaf of more than 32 loads,
+and the clock tree stage sizes the trees' level buffers up and trims the
+builder's delay buffers over a band below the latest register (records
+"Slew margin, tree trim and scan port buffers", "Slew margin and scan_en
+leaves" and "Level buffers and band trim"). `signoff run` on it says
+SIGNOFF OPEN, 24 passed. Setup, hold at every corner, slew and capacitance
+at every corner, routing, LVS, sign-off's clock checks, IR drop and the
+hand-off views pass, and so does the insertion delay at SS (344.0 ps
+against 350 ps). Open are the mutant bar, the mixed-stream rate and two
 `tool:` items (DRC markers inside the kit's SRAM abstracts, and the `rtl`
 check's random runs). Every miss stands in `signoff/pending`.
 
@@ -35,32 +37,33 @@ change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Every figure in the "this layout" column comes from one `make signoff` on
-a clone of the flow at commit d1005fd, run from the repair before the route
-on with the stages before it copied from the previous layout's run (flow at
-d87bda6), whose inputs had not changed (record "Slew margin and scan_en
-leaves", section "Results"): `signoff run signoff/rdoq.toml -j 11` judged
-the layout, and the project's own checks ran on it. Release 1.0's figures come from one
-`make signoff` on a clean checkout of the flow at deb9774 (record
-"Single-route flow"); the earlier layouts' are in the record "Earlier
-layouts".
+a clone of the flow at commit c0a8d2b, run from the stage after the clock
+tree on, with the tree stage run once by hand in the same clone and the
+stages before it copied from the previous layout's run (flow at d1005fd),
+whose inputs had not changed (record "Level buffers and band trim",
+section "Results"): `signoff run signoff/rdoq.toml -j 11` judged the
+layout, and the project's own checks ran on it. Release 1.0's figures come
+from one `make signoff` on a clean checkout of the flow at deb9774 (record
+"Single-route flow"); the earlier layouts' are in the record "Slew margin
+and scan_en leaves" and the record "Earlier layouts".
 
-| target | specification | this layout (flow at d1005fd) | release 1.0 (flow at deb9774) | run |
+| target | specification | this layout (flow at c0a8d2b) | release 1.0 (flow at deb9774) | run |
 |---|---|---|---|---|
 | lane throughput, peak workload | at least 0.99 | 1.0031 | 1.0031 | sign-off `bench` |
 | mixed stream throughput | at least 0.99 | 0.5458 (miss); best trial 0.9451 | 0.5458 (miss) | sign-off `bench`, record "Mixed-stream throughput" |
-| setup at SS 0.63 V 100 C | 1.122 ns | +18.3 ps (TT +154.7, FF +226.5 ps) | +11.8 ps | sign-off `slack` |
-| hold at SS, TT, FF, both modes | no negative slack | +15.4, +9.3, +3.7 ps | +25.8, +14.6, +1.6 ps | same |
-| insertion delay at SS | at most 350 ps | 360.1 ps latest, 334.0 ps mean (miss) | 369.4 ps (miss) | `make check-clock` on `final.spef` |
-| skew at SS, macros included | at most 80 ps | 63.1 ps | 74.5 ps | same |
-| insertion delay, skew at TT and FF | at most 350 and 80 ps | 288.5 / 55.2 ps, 250.1 / 53.3 ps | 293.6 / 62.4, 251.5 / 57.0 ps | same |
-| clock-pin slew at TT, port skew | at most 60 ps, 56.1 ps | 54.4 ps, 33.9 ps | 55.1 ps, 35.4 ps | sign-off `clocks` |
-| router violations | none | 0 after 5 passes (2 h 05 min, 13 threads, 47.8 GB) | 0 after 7 passes | route log |
+| setup at SS 0.63 V 100 C | 1.122 ns | +13.7 ps (TT +163.3, FF +233.2 ps) | +11.8 ps | sign-off `slack` |
+| hold at SS, TT, FF, both modes | no negative slack | +23.0, +13.1, +0.012 ps (FF passes by 0.012 ps) | +25.8, +14.6, +1.6 ps | same |
+| insertion delay at SS | at most 350 ps | 344.0 ps latest, 307.6 ps mean | 369.4 ps (miss) | `make check-clock` on `final.spef` |
+| skew at SS, macros included | at most 80 ps | 78.3 ps (61.5 ps over the registers alone) | 74.5 ps | same |
+| insertion delay, skew at TT and FF | at most 350 and 80 ps | 278.9 / 70.1 ps, 244.9 / 66.8 ps | 293.6 / 62.4, 251.5 / 57.0 ps | same |
+| clock-pin slew at TT, port skew | at most 60 ps, 56.1 ps | 55.7 ps, 24.9 ps | 55.1 ps, 35.4 ps | sign-off `clocks` |
+| router violations | none | 0 after 9 passes (2 h 25 min, 13 threads, 47.8 GB) | 0 after 7 passes | route log |
 | routing, LVS | pass | pass, pass | pass, pass | sign-off `routing`, `lvs` |
-| slew | 320 ps | 0 pins over; worst 284.4 ps at SS, 260.9 at TT, 270.1 at FF | 7 pins over at SS (miss) | sign-off `electrical` |
+| slew | 320 ps | 0 pins over; worst 287.5 ps at SS, 283.0 at TT, 296.5 at FF | 7 pins over at SS (miss) | sign-off `electrical` |
 | capacitance | Liberty's limits | 0 pins over | 0 pins over | same |
 | DRC | no class beyond a stock block's | 46 markers of M4.S.2 inside the kit's SRAM abstracts (`tool:`); own M4 to the macros' supply pins pass | the same | sign-off `drc`, `make check-macro-pins` |
-| static IR drop at the workload (3% at 1.25 times) | at most 2.4% per rail | VDD 1.682% (11.8 mV), VSS 1.568% (11.0 mV) at 91.74 mW | 1.682%, 1.568% at 91.68 mW | sign-off `ir`, `power` |
-| SLVT share | at most 32% of cells | 20.44% of 144,798 logic cells | 20.54% | `make check-slvt` |
+| static IR drop at the workload (3% at 1.25 times) | at most 2.4% per rail | VDD 1.681% (11.8 mV), VSS 1.567% (11.0 mV) at 91.57 mW | 1.682%, 1.568% at 91.68 mW | sign-off `ir`, `power` |
+| SLVT share | at most 32% of cells | 20.46% of 144,787 logic cells | 20.54% | `make check-slvt` |
 | starting utilization, outline | 54%, 55,694 um2 at most | 53.9%, 55,693 um2 | the same | `make check-floorplan`, sign-off `goals` |
 | cells | 156,000 at most | 112,539 (buffers and ties aside); 120,572 synthesized | the same | sign-off `size` |
 | mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 18 of 20; three survivors proved equivalent | the same | sign-off `mutants`, `make proofs` |
@@ -69,20 +72,16 @@ layouts".
 | scan shift, four-state run | every chain; no unknown control output | 12 of 12; pass | 12 of 12; pass | `make scan-sim`, `make xprop-sim` |
 | hand-off views | built and read back; models within 5 ps of the block | pass; `scan_*` latest within 0.4 ps | `scan_*` 12.9 / 14.7 / 15.8 ps early (miss) | `make views` |
 
-The sign-off run inside `make signoff` said SIGNOFF FAIL, because the
-pending list still held a row for `electrical`, under which nothing failed
-any more. With that row removed (commit 7e3bf14), `signoff run` on the same
-layout said **SIGNOFF OPEN, 24 passed**: `size`, `bench`, `structure`,
-`design`, `coverage`, `crossings`, `equiv`, `placement`, `gatesim`,
-`parasitics`, `electrical`, `slack`, `corners`, `grid`, `lvs`, `power`,
-`macros`, `exceptions`, `clocks`, `constrained` (19 of 19), `sdc`, `ir`,
-`routing` and `record`; open are `mutants`, `rtl`, `drc` and `goals`.
-`lock` had nothing to compare in the clone, which has no locked limits
-beside it; in this checkout `signoff run --only lock` passes. The
-`make signoff` run also exited with an error because `check-clock` (SS
-insertion) failed; every other own check passed. `runs/signoff.csv` still
-holds the figures of the `--record` run on commit e50f48a, and `record`
-passed against it.
+The sign-off run inside `make signoff` said **SIGNOFF OPEN, 24 passed**:
+`size`, `bench`, `structure`, `design`, `coverage`, `crossings`, `equiv`,
+`placement`, `gatesim`, `parasitics`, `electrical`, `slack`, `corners`,
+`grid`, `lvs`, `power`, `macros`, `exceptions`, `clocks`, `constrained`
+(19 of 19), `sdc`, `ir`, `routing` and `record`; open are `mutants`, `rtl`,
+`drc` and `goals`. `lock` had nothing to compare in the clone, which has no
+locked limits beside it; in this checkout `signoff run --only lock` passes.
+`make signoff` exited 0: every own check passed, `check-clock` included, and
+each rejected its bad input. `runs/signoff.csv` still holds the figures of
+the `--record` run on commit e50f48a, and `record` passed against it.
 
 The runs table and the records of the runs are in `runs/`.
 
@@ -133,8 +132,8 @@ fails. Before detailed routing it adds a swap file under `/var/cache/rdoq`
 where memory and swap together are below 96 GB, which needs root
 (`scripts/swap.sh`). On this machine (15 cores, 47 GB) the release run's
 stages took about 3 h 50 min, 2 h 02 min of it in the detailed route; this
-layout's run, from the repair before the route on, took 3 h 33 min, 2 h 05
-min of it in the route.
+layout's run, from the stage after the clock tree on, took 4 h 07 min,
+2 h 25 min of it in the route, and the tree stage about 30 min before it.
 `make proofs` runs the mutant survivors' equivalence proofs, outside CI.
 
 ## Open items
@@ -144,26 +143,13 @@ min of it in the route.
   macro's M4 supply pin 24 nm from it, once a wire lands on the pin.
   `make check-macro-pins` holds the block's own M4 to 40 nm from every
   macro supply pin and stands in.
-- Insertion delay at SS is 360.1 ps against 350 ps (skew 63.1 ps). The
-  stage trims the builder's delay buffers by measurement, which took one
-  off the ungated registers' tree (369.4 ps on release 1.0); the latest
-  registers are gated ones, behind the clock pin buffer, the trunk, four
-  levels, a leaf, the gate and two buffer levels below it. Gates driving
-  their leaves without a root buffer, smaller clone groups and larger
-  buffers each came out later (record "Clock tree structure", section
-  "Delay buffer trim"). A wider trim (45 of 54 delay buffers) lowered the
-  estimate's mean from 345.7 to 332.3 ps but its latest only from 370.7 to
-  369.1 ps; replayed on the routed tree it gives 356.6 ps, and it is not in
-  the layout (section "Band trim"). A shallower tree over the gates, such
-  as an own H-tree, is not tried. The check applies the constraints' 5%
-  late derate to the arrivals.
 - Sign-off `rtl`: with its default draw the random runs compare fewer
   registers and report 44 cycle-0 differences on trellis `end_cost`
   registers; with `--seed 1` to `4` the second layout passed, and removing
   the gate clones changed nothing. It stands as a `tool:` row; `equiv` (the
   final netlist against the synthesis netlist, which passed `rtl` on the
   first layout) stands in. Tried again at sign-off 1.6d on the release
-  layout and on the two after it: the same 44.
+  layout and on the three after it: the same 44.
 - Mixed streams reach 0.5458 of full rate; three designs were tried and the
   best reached 0.9451, limited by one traceback engine a slot (record
   "Mixed-stream throughput"). The RTL is unchanged.
@@ -174,13 +160,21 @@ min of it in the route.
   check bound inside the rate unit, which the sign-off bench may not carry
   (verification notes, sections "Mutant survivors" and "Clocking of the slot
   registers").
-- Hold at FF passes by 3.7 ps only (1.6 ps on release 1.0); the repair
-  before the route keeps a 15 ps margin on the global route's estimate,
-  which the route does not keep.
+- Hold at FF passes by 0.012 ps only (3.7 ps on the layout before, 1.6 ps
+  on release 1.0), on a scan path inside lane 0's first traceback engine,
+  in both modes. The repair before the route keeps a 15 ps margin on the
+  global route's estimate, which the route does not keep, and no hold ECO
+  was run on this layout.
+- The clock skew at SS over all sinks is 78.3 ps against 80 ps: the
+  earliest sink is a macro clock pin 41.9 ps ahead of the mean, where the
+  macro clock step aims for 20 ps (record "Level buffers and band trim").
+  Over the registers alone the skew is 61.5 ps. The check applies the
+  constraints' 5% late derate to the arrivals.
 - Neither the release run nor this layout's run went through
   `make signoff` from a fresh clone of one commit in one go: the release
   run went on twice in the same checkout after fixes (record "Single-route
-  flow"), and the two layouts after it reused the stages of the run before
-  them, up to placement and up to the global route.
+  flow"), and the three layouts after it reused the stages of the run
+  before them, up to placement, up to the global route and up to detailed
+  placement.
 - The design has two lanes and eight macros instead of three and twelve
   (record "First synthesis and the number of lanes").
