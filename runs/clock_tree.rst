@@ -489,4 +489,6 @@ gate whose 32 registers each are spread (``u_icg_clone_114`` over a box of
 record "Slew margin and scan_en leaves" the tree stage's estimate had put the
 latest register of those two subtrees 18.7 and 12.5 ps above its routed
 arrival (348.7 against 330.0 ps, 369.1 against 356.6 ps). The routed layout of
-the record "Level buffers and band trim" measures this tree.
+the record "Level buffers and band trim" measured this tree at 344.0 ps
+latest, 307.6 ps mean and 78.3 ps skew at SS (``make check-clock``, macros
+included), under the 350 ps limit.
