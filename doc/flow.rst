@@ -530,10 +530,18 @@ of the slew limit take SLVT, hold buffers included, as long as the worst
 hold slack stays at least ``ECO_HOLD_MARGIN`` (12 ps) or, where it is below
 that already, does not fall; cells on setup paths under the setup margin
 (``ECO_SETUP_MARGIN``, 10 ps) take SLVT unless the hold TNS gets worse; and
-cells on failing hold paths step to a slower flavour unless setup gets
-worse. Scan flip-flops may swap, although ``SDF*`` stays on the dont-use
-list for synthesis; clock gates and latches keep their flavour. The final
-stage reads the swap's database (``FINAL_INPUT = route_vt``).
+cells on hold paths under ``ECO_HOLD_MARGIN`` at some corner step to a
+slower flavour, one flavour at a time, where the step raises the hold slack
+of the path's endpoint, the worst hold slack does not fall and the worst
+setup slack stays at least ``ECO_SETUP_MARGIN`` or does not fall. That last
+step took failing paths only up to the layout of record "Level buffers and
+band trim", which passed hold at FF by 0.012 ps; the margin leaves room for
+the block's hold inside a top, which the sign-off command's closing help
+(section "asap7, at 20,000 cells and more") puts 4 to 6 ps below the
+block's own in flat timing at a top. Scan flip-flops may swap, although
+``SDF*`` stays on the dont-use list for synthesis; clock gates and latches
+keep their flavour. The final stage reads the swap's database
+(``FINAL_INPUT = route_vt``).
 
 The ECO rounds (``flow/eco.tcl``, ``flow/eco_route.tcl``, ``make eco``,
 ``eco2``, ``eco3``) stay in the Makefile, off the flow's path, for a repair

@@ -58,6 +58,26 @@ proc path_cells {min_max slack_max} {
   return $cells
 }
 
+# Swaps the cell to the master and keeps the swap only if the condition, read in the caller after the swap, holds.
+proc swap_if {inst master condition} {
+  set old [$inst getMaster]
+  $inst swapMaster $master
+  if {[uplevel 1 [list expr $condition]]} {
+    return 1
+  }
+  $inst swapMaster $old
+  return 0
+}
+
+# The hold slack of a pin or port, found by name, since a swap may renew the objects of the swapped cell's pins.
+proc endpoint_hold {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports $name]
+  }
+  return [get_property $object slack_min]
+}
+
 proc hold_tns {} {
   return [sta::total_negative_slack_cmd min]
 }
@@ -97,13 +117,9 @@ set stronger 0
 foreach inst $drivers {
   set master [twin $inst SL 1]
   if {$master eq "NULL"} continue
-  set old [$inst getMaster]
   set before [hold_tns]
   set worst_hold [sta::worst_slack_cmd min]
-  $inst swapMaster $master
-  if {[hold_tns] < $before || [sta::worst_slack_cmd min] < min($worst_hold, $hold_margin)} {
-    $inst swapMaster $old
-  } else {
+  if {[swap_if $inst $master {[hold_tns] >= $before && [sta::worst_slack_cmd min] >= min($worst_hold, $hold_margin)}]} {
     incr stronger
   }
 }
@@ -122,14 +138,11 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   foreach inst [path_cells max $::env(ECO_SETUP_MARGIN)] {
     set master [twin $inst SL]
     if {$master eq "NULL"} continue
-    set old [$inst getMaster]
     set before [hold_tns]
-    $inst swapMaster $master
-    if {[hold_tns] < $before} {
-      $inst swapMaster $old
-      incr refused
-    } else {
+    if {[swap_if $inst $master {[hold_tns] >= $before}]} {
       incr swapped
+    } else {
+      incr refused
     }
   }
   incr faster $swapped
@@ -137,23 +150,44 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
 }
 
 # HOLD
-# Cells on failing hold paths step to a slower flavour, unless the swap makes setup worse than it is.
+# Cells on hold paths with less than ECO_HOLD_MARGIN of slack at some corner step to a slower flavour, one flavour at
+# a time. A step stays only if it raises the hold slack of its path's endpoint, the worst hold slack does not fall,
+# and the worst setup slack stays at least ECO_SETUP_MARGIN or, where it is below that already, does not fall. The
+# layout of record "Level buffers and band trim" passed hold at FF by 0.012 ps on a scan path from a flip-flop
+# straight to the next one's SI pin, and that flip-flop is the only cell of the path.
 set slower 0
-foreach inst [path_cells min 0] {
-  foreach vt {L R} {
-    set master [twin $inst $vt]
-    if {$master eq "NULL"} continue
-    set old [$inst getMaster]
-    set setup [sta::worst_slack_cmd max]
-    set before [hold_tns]
-    $inst swapMaster $master
-    if {[sta::worst_slack_cmd max] < min($setup, $setup_margin) || [hold_tns] <= $before} {
-      $inst swapMaster $old
-    } else {
-      incr slower
+# A swap retimes the design and frees the paths found before it, so every path's endpoint and cells are read first.
+set hold_paths {}
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max $::env(ECO_HOLD_MARGIN)] {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+  }
+  lappend hold_paths [list [get_full_name [get_property $path endpoint]] $cells]
+}
+foreach hold_path $hold_paths {
+  lassign $hold_path endpoint cells
+  foreach inst $cells {
+    foreach vt {L R} {
+      set master [twin $inst $vt]
+      if {$master eq "NULL"} continue
+      set setup [sta::worst_slack_cmd max]
+      set hold [sta::worst_slack_cmd min]
+      set slack [endpoint_hold $endpoint]
+      if {[swap_if $inst $master {[sta::worst_slack_cmd max] >= min($setup, $setup_margin)
+                                  && [sta::worst_slack_cmd min] >= $hold
+                                  && [endpoint_hold $endpoint] > $slack}]} {
+        incr slower
+      }
     }
   }
 }
+puts "[llength $hold_paths] hold paths under $::env(ECO_HOLD_MARGIN) ps"
+report_worst_slack -min -digits 4
 
 puts "$faster cells to SLVT for setup ($refused refused for hold), $slower steps to a slower flavour for hold"
 report_worst_slack -max >> $report
