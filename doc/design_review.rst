@@ -145,8 +145,10 @@ Most statuses come from three runs:
        leaves") and on the one after (+23.0, +13.1 and +0.012 ps, record
        "Level buffers and band trim"; there the macros came -13.1 to
        31.3 ps ahead at the tree stage and one 41.9 ps ahead at SS after the
-       route, the earliest sink, with the skew at 78.3 ps against 80 ps), as
-       in the whole runs of the two ECO rounds.
+       route, the earliest sink, with the skew at 78.3 ps against 80 ps), and
+       on release 1.1 (+23.0, +15.6 and +11.0 ps, record "Release 1.1", the
+       same tree with the Vt swap's 12 ps hold margin), as in the whole runs
+       of the two ECO rounds.
    * - DR-11
      - low
      - The trellis registers more flip-flops than estimated.

@@ -11,9 +11,10 @@ these notes give what the chip needs to place, clock, supply and test it.
 
 The block is not signed off. Pin positions below come from the first routed
 layout (flow at commit 5b8ad9b on the RTL of 4359f05), whose pin constraints
-every later layout keeps. Clock, drop and view figures come from the third
-layout after release 1.0 (flow at c0a8d2b, record "Level buffers and band
-trim"), unless a row names another run.
+every later layout keeps. Clock, drop and view figures come from release
+1.1 (flow at bd41366, record "Release 1.1"), whose routed database is the
+same as that of the third layout after release 1.0 (flow at c0a8d2b,
+record "Level buffers and band trim"), unless a row names another run.
 
 Outline and pins
 ----------------
@@ -86,9 +87,10 @@ cross between them through two-flop synchronizers, and the snapshot of the
 counters is held still while the APB side takes it (plan, section "Clocks,
 resets and test").
 
-The figures are from ``make check-clock`` on ``final.odb`` with ``final.spef``,
-the third layout after release 1.0 (flow at c0a8d2b, record "Level buffers
-and band trim"), whose tree stage sizes the level buffers up and trims the
+The figures are from ``make check-clock`` on ``final.odb`` with ``final.spef``
+of release 1.1 (flow at bd41366, record "Release 1.1"), the same as on the
+third layout after release 1.0 (flow at c0a8d2b, record "Level buffers and
+band trim"), whose tree stage sizes the level buffers up and trims the
 delay buffers over a band; the layout before it gave 360.1 ps and 63.1 ps at
 SS, and release 1.0 369.4 ps and 74.5 ps. The arrivals carry the
 constraints' 5% late derate.
@@ -273,6 +275,14 @@ at integration.
      - VDD
      - VSS
      - run
+   * - release 1.1 (flow at bd41366), peak workload (91.57 mW at TT)
+     - 1.681% (11.8 mV), worst at lane 0's table macro (75.0, 51.3 um)
+     - 1.567% (11.0 mV), same place
+     - sign-off ``ir``, record "Release 1.1"
+   * - same, scaled linearly to 1.25 times the power (not measured)
+     - 2.10%
+     - 1.96%
+     - from the row above
    * - third layout after release 1.0 (flow at c0a8d2b), peak workload (91.57 mW at TT)
      - 1.681% (11.8 mV), worst at lane 0's table macro (75.0, 51.3 um)
      - 1.567% (11.0 mV), same place
@@ -352,8 +362,9 @@ Views
 - ``rdoq_func.sdc`` and ``rdoq_shift.sdc``, the constraints of each mode.
 
 The views need the whole flow first (``make final``), which takes hours.
-They were built from the third layout after release 1.0 (flow at c0a8d2b,
-record "Level buffers and band trim") and read back: the abstract
+They were built from release 1.1 (flow at bd41366, record "Release 1.1"),
+as from the third layout after release 1.0 before it (flow at c0a8d2b,
+record "Level buffers and band trim"), and read back: the abstract
 under a top that holds one instance, the netlists and each mode's
 constraints on their own. Every judged port group of each model agrees with
 the flat block's port timing within 5 ps; the ``scan_*`` outputs' latest
@@ -374,7 +385,9 @@ Open items
   keeps its spacing to the macros' supply pins (``make check-macro-pins``).
 - Insertion delay and skew at SS pass with 344.0 and 78.3 ps against 350
   and 80 ps; the skew margin is 1.7 ps.
-- Setup and hold pass with 13.7 ps at SS and 0.012 ps at FF.
+- Setup passes with 13.7 ps at SS and hold with 11.0 ps at FF, against the
+  Vt swap's 12 ps hold margin; flat timing of the block inside a top has
+  not been run.
 - The mutant check catches 25 of 30 general mutants against a bar of 26.
 - Mixed streams run at 0.55 coefficients per lane per cycle against the 0.99
   goal (review item DR-12).

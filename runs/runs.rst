@@ -333,3 +333,27 @@ something are beside this file.
        47.8 GB); 46 sign-off DRC markers
      - 22,044 (sign-off)
      - "Level buffers and band trim"
+   * - Vt swap with the 12 ps hold margin on the routed database of the
+       layout of record "Level buffers and band trim" (flow at bd41366,
+       Vt swap, final stage, GDS, ``signoff run --only timing``)
+     - 2
+     - final, GDS, sign-off timing (8 of 8 checks passed)
+     - +13.7 (sign-off)
+     - 0
+     - +11.0 (FF, sign-off)
+     - 0
+     - not run
+     - 22,044 (same cells)
+     - "Release 1.1", section "Hold margin in the Vt swap"
+   * - release 1.1: ``make signoff`` on a fresh clone (flow at bd41366),
+       every stage once
+     - 2
+     - final, GDS, whole sign-off run (SIGNOFF OPEN, 24 passed)
+     - +13.7 (sign-off)
+     - 0
+     - +11.0 (FF, sign-off)
+     - 0
+     - 0 router violations after 9 passes (2 h 16 min, 13 threads,
+       47.7 GB); 46 sign-off DRC markers
+     - 22,044 (sign-off)
+     - "Release 1.1"

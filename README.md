@@ -10,16 +10,19 @@ lanes (each running two interleaved units) and eight SRAM macros.
 
 ![routed layout](doc/figures/routed.png)
 
-The design is **not signed off**. The layout shown is the third after
-release 1.0 (commit 46d52f3): the flow routes in detail once, after a repair
-stage on the global route's estimate, and a Vt swap on the extracted wires
-closes setup. Since release 1.0 the Vt swap may swap hold buffers, each
-`scan_out` pin has a port buffer, the repair before the route works 30%
-below the slew limit and splits every `scan_en` leaf of more than 32 loads,
-and the clock tree stage sizes the trees' level buffers up and trims the
-builder's delay buffers over a band below the latest register (records
-"Slew margin, tree trim and scan port buffers", "Slew margin and scan_en
-leaves" and "Level buffers and band trim"). `signoff run` on it says
+The design is **not signed off**. The layout shown is release 1.1, built by
+one `make signoff` on a fresh clone of the flow at commit bd41366, every
+stage once (record "Release 1.1"): the flow routes in detail once, after a
+repair stage on the global route's estimate, and a Vt swap on the extracted
+wires closes setup and keeps 12 ps of hold margin where setup allows. Since
+release 1.0 (commit 46d52f3) the Vt swap may swap hold buffers and steps
+cells of hold paths under the margin to slower flavours, each `scan_out`
+pin has a port buffer, the repair before the route works 30% below the
+slew limit and splits every `scan_en` leaf of more than 32 loads, and the
+clock tree stage sizes the trees' level buffers up and trims the builder's
+delay buffers over a band below the latest register (records "Slew margin,
+tree trim and scan port buffers", "Slew margin and scan_en leaves", "Level
+buffers and band trim" and "Release 1.1"). `signoff run` on it says
 SIGNOFF OPEN, 24 passed. Setup, hold at every corner, slew and capacitance
 at every corner, routing, LVS, sign-off's clock checks, IR drop and the
 hand-off views pass, and so does the insertion delay at SS (344.0 ps
@@ -36,34 +39,35 @@ change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure in the "this layout" column comes from one `make signoff` on
-a clone of the flow at commit c0a8d2b, run from the stage after the clock
-tree on, with the tree stage run once by hand in the same clone and the
-stages before it copied from the previous layout's run (flow at d1005fd),
-whose inputs had not changed (record "Level buffers and band trim",
-section "Results"): `signoff run signoff/rdoq.toml -j 11` judged the
-layout, and the project's own checks ran on it. Release 1.0's figures come
+Every figure in the "release 1.1" column comes from one `make signoff` on
+a fresh clone of the flow at commit bd41366, from synthesis to the sign-off
+run in one go (record "Release 1.1", section "Results"): `signoff run
+signoff/rdoq.toml -j 11` judged the layout, and the project's own checks
+ran on it. Its routed database is identical byte for byte to that of the
+layout of record "Level buffers and band trim" (flow at c0a8d2b), whose
+figures differ only in hold (+23.0, +13.1, +0.012 ps) and TT setup
+(+163.3 ps). Release 1.0's figures come
 from one `make signoff` on a clean checkout of the flow at deb9774 (record
 "Single-route flow"); the earlier layouts' are in the record "Slew margin
 and scan_en leaves" and the record "Earlier layouts".
 
-| target | specification | this layout (flow at c0a8d2b) | release 1.0 (flow at deb9774) | run |
+| target | specification | release 1.1 (flow at bd41366) | release 1.0 (flow at deb9774) | run |
 |---|---|---|---|---|
 | lane throughput, peak workload | at least 0.99 | 1.0031 | 1.0031 | sign-off `bench` |
 | mixed stream throughput | at least 0.99 | 0.5458 (miss); best trial 0.9451 | 0.5458 (miss) | sign-off `bench`, record "Mixed-stream throughput" |
-| setup at SS 0.63 V 100 C | 1.122 ns | +13.7 ps (TT +163.3, FF +233.2 ps) | +11.8 ps | sign-off `slack` |
-| hold at SS, TT, FF, both modes | no negative slack | +23.0, +13.1, +0.012 ps (FF passes by 0.012 ps) | +25.8, +14.6, +1.6 ps | same |
+| setup at SS 0.63 V 100 C | 1.122 ns | +13.7 ps (TT +162.7, FF +233.2 ps) | +11.8 ps | sign-off `slack` |
+| hold at SS, TT, FF, both modes | no negative slack | +23.0, +15.6, +11.0 ps | +25.8, +14.6, +1.6 ps | same |
 | insertion delay at SS | at most 350 ps | 344.0 ps latest, 307.6 ps mean | 369.4 ps (miss) | `make check-clock` on `final.spef` |
 | skew at SS, macros included | at most 80 ps | 78.3 ps (61.5 ps over the registers alone) | 74.5 ps | same |
 | insertion delay, skew at TT and FF | at most 350 and 80 ps | 278.9 / 70.1 ps, 244.9 / 66.8 ps | 293.6 / 62.4, 251.5 / 57.0 ps | same |
 | clock-pin slew at TT, port skew | at most 60 ps, 56.1 ps | 55.7 ps, 24.9 ps | 55.1 ps, 35.4 ps | sign-off `clocks` |
-| router violations | none | 0 after 9 passes (2 h 25 min, 13 threads, 47.8 GB) | 0 after 7 passes | route log |
+| router violations | none | 0 after 9 passes (2 h 16 min, 13 threads, 47.7 GB) | 0 after 7 passes | route log |
 | routing, LVS | pass | pass, pass | pass, pass | sign-off `routing`, `lvs` |
 | slew | 320 ps | 0 pins over; worst 287.5 ps at SS, 283.0 at TT, 296.5 at FF | 7 pins over at SS (miss) | sign-off `electrical` |
 | capacitance | Liberty's limits | 0 pins over | 0 pins over | same |
 | DRC | no class beyond a stock block's | 46 markers of M4.S.2 inside the kit's SRAM abstracts (`tool:`); own M4 to the macros' supply pins pass | the same | sign-off `drc`, `make check-macro-pins` |
-| static IR drop at the workload (3% at 1.25 times) | at most 2.4% per rail | VDD 1.681% (11.8 mV), VSS 1.567% (11.0 mV) at 91.57 mW | 1.682%, 1.568% at 91.68 mW | sign-off `ir`, `power` |
-| SLVT share | at most 32% of cells | 20.46% of 144,787 logic cells | 20.54% | `make check-slvt` |
+| static IR drop at the workload (3% at 1.25 times) | at most 2.4% per rail | VDD 1.681% (11.8 mV), VSS 1.567% (11.0 mV) at 91.57 mW; 2.10% and 1.96% at 1.25 times, scaled linearly (not measured) | 1.682%, 1.568% at 91.68 mW | sign-off `ir`, `power` |
+| SLVT share | at most 32% of cells | 20.45% of 144,787 logic cells | 20.54% | `make check-slvt` |
 | starting utilization, outline | 54%, 55,694 um2 at most | 53.9%, 55,693 um2 | the same | `make check-floorplan`, sign-off `goals` |
 | cells | 156,000 at most | 112,539 (buffers and ties aside); 120,572 synthesized | the same | sign-off `size` |
 | mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 18 of 20; three survivors proved equivalent | the same | sign-off `mutants`, `make proofs` |
@@ -79,9 +83,10 @@ The sign-off run inside `make signoff` said **SIGNOFF OPEN, 24 passed**:
 (19 of 19), `sdc`, `ir`, `routing` and `record`; open are `mutants`, `rtl`,
 `drc` and `goals`. `lock` had nothing to compare in the clone, which has no
 locked limits beside it; in this checkout `signoff run --only lock` passes.
-`make signoff` exited 0: every own check passed, `check-clock` included, and
-each rejected its bad input. `runs/signoff.csv` still holds the figures of
-the `--record` run on commit e50f48a, and `record` passed against it.
+`make signoff` exited 0 after 4 h 22 min: every own check passed,
+`check-clock` included, and each rejected its bad input. `runs/signoff.csv`
+still holds the figures of the `--record` run on commit e50f48a, and
+`record` passed against it.
 
 The runs table and the records of the runs are in `runs/`.
 
@@ -130,10 +135,9 @@ that it must reject
 checks (four at a time) run side by side, and the target fails when either
 fails. Before detailed routing it adds a swap file under `/var/cache/rdoq`
 where memory and swap together are below 96 GB, which needs root
-(`scripts/swap.sh`). On this machine (15 cores, 47 GB) the release run's
-stages took about 3 h 50 min, 2 h 02 min of it in the detailed route; this
-layout's run, from the stage after the clock tree on, took 4 h 07 min,
-2 h 25 min of it in the route, and the tree stage about 30 min before it.
+(`scripts/swap.sh`). On this machine (15 cores, 47 GB) the release 1.1 run took 4 h 22 min from
+a fresh clone, 2 h 16 min of it in the detailed route and 43 min in the
+sign-off run and the own checks.
 `make proofs` runs the mutant survivors' equivalence proofs, outside CI.
 
 ## Open items
@@ -148,8 +152,8 @@ layout's run, from the stage after the clock tree on, took 4 h 07 min,
   registers; with `--seed 1` to `4` the second layout passed, and removing
   the gate clones changed nothing. It stands as a `tool:` row; `equiv` (the
   final netlist against the synthesis netlist, which passed `rtl` on the
-  first layout) stands in. Tried again at sign-off 1.6d on the release
-  layout and on the three after it: the same 44.
+  first layout) stands in. Tried again at sign-off 1.6d on release 1.0,
+  on the three layouts after it and on release 1.1: the same 44.
 - Mixed streams reach 0.5458 of full rate; three designs were tried and the
   best reached 0.9451, limited by one traceback engine a slot (record
   "Mixed-stream throughput"). The RTL is unchanged.
@@ -160,21 +164,21 @@ layout's run, from the stage after the clock tree on, took 4 h 07 min,
   check bound inside the rate unit, which the sign-off bench may not carry
   (verification notes, sections "Mutant survivors" and "Clocking of the slot
   registers").
-- Hold at FF passes by 0.012 ps only (3.7 ps on the layout before, 1.6 ps
-  on release 1.0), on a scan path inside lane 0's first traceback engine,
-  in both modes. The repair before the route keeps a 15 ps margin on the
-  global route's estimate, which the route does not keep, and no hold ECO
-  was run on this layout.
+- Hold at FF passes by 11.0 ps, where the Vt swap aims for 12 ps: the
+  margin is for the block's hold inside a top, whose flat timing has not
+  been run. The repair before the route keeps 15 ps on the global route's
+  estimate, which the route does not keep, and the swap makes up the rest
+  only where setup allows (record "Release 1.1").
 - The clock skew at SS over all sinks is 78.3 ps against 80 ps: the
   earliest sink is a macro clock pin 41.9 ps ahead of the mean, where the
-  macro clock step aims for 20 ps (record "Level buffers and band trim").
+  macro clock step aims for 20 ps (records "Level buffers and band trim"
+  and "Release 1.1").
   Over the registers alone the skew is 61.5 ps. The check applies the
   constraints' 5% late derate to the arrivals.
-- Neither the release run nor this layout's run went through
-  `make signoff` from a fresh clone of one commit in one go: the release
-  run went on twice in the same checkout after fixes (record "Single-route
-  flow"), and the three layouts after it reused the stages of the run
-  before them, up to placement, up to the global route and up to detailed
-  placement.
+- The release 1.1 run began on commit f1caa80 and took in commit bd41366
+  (the Vt swap's hold margin and the flow notes) during the clock tree
+  stage, before any stage that reads those files, so every stage ran once
+  on the files of bd41366; no run has yet started on the commit that it
+  builds. The commits after bd41366 change documents only.
 - The design has two lanes and eight macros instead of three and twelve
   (record "First synthesis and the number of lanes").
