@@ -152,11 +152,17 @@ tried again at sign-off 1.6d, as the command's
 notice asks for ``tool:`` rows, and gave the same 44 differences and the
 same 46 markers.
 
+``record`` in the run passed (17 of 17) against the figures of the
+``--record`` run on commit e50f48a. ``signoff run signoff/rdoq.toml
+--record --out build/signoff/record -j 11`` on the same clone afterwards
+(21:09 to 21:54) said SIGNOFF OPEN, 23 passed, with the same four open and
+``record`` not compared, and wrote this layout's figures to
+``runs/signoff.csv`` (cell area 22,043.5 um2, wire 878,850 um, power
+91.57 mW, setup 13.7 ps, hold 11.0 ps).
+
 Not done
 --------
 
-- ``runs/signoff.csv`` still holds the figures of the ``--record`` run on
-  commit e50f48a; ``record`` passed against them (17 of 17).
 - The hold steps were judged by sign-off on the routed database of this
   run and of the layout before only; the top's flat timing that the margin
   is for was not run.

@@ -84,9 +84,11 @@ The sign-off run inside `make signoff` said **SIGNOFF OPEN, 24 passed**:
 `drc` and `goals`. `lock` had nothing to compare in the clone, which has no
 locked limits beside it; in this checkout `signoff run --only lock` passes.
 `make signoff` exited 0 after 4 h 22 min: every own check passed,
-`check-clock` included, and each rejected its bad input. `runs/signoff.csv`
-still holds the figures of the `--record` run on commit e50f48a, and
-`record` passed against it.
+`check-clock` included, and each rejected its bad input. `record` passed
+against the figures of the `--record` run on commit e50f48a; a
+`signoff run signoff/rdoq.toml --record` on the same layout afterwards
+(SIGNOFF OPEN, the same four open) wrote this layout's figures to
+`runs/signoff.csv`.
 
 The runs table and the records of the runs are in `runs/`.
 
