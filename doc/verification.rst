@@ -81,8 +81,12 @@ Three of them are proved equivalent by our own proofs, a fourth is proved
 equivalent outside reset only, and the fifth reads outside its vector, which
 no bench in Verilator can see. The sign-off check's own proofs stop after
 20 s of CPU time and closed on none of the five, and it does not take ours,
-so it still counts all five as survivors. No port-level check can catch any
-of the five. Mutant 12 loads a register on the wrong clock edge, and our own
+so it still counts all five as survivors. Its ``patience`` setting does not
+lengthen them: a run of ``signoff run --only lock,design,bench,mutants -j 4``
+on commit ``dbd1987`` with a scratch configuration that added
+``patience = 4`` to ``signoff/rdoq.toml`` gave the same 25 of 30 and 18 of
+20, and each proof's command line still read ``prlimit --cpu=20``. No
+port-level check can catch any of the five. Mutant 12 loads a register on the wrong clock edge, and our own
 clocking check of the rate unit's slot registers catches it, but that check
 reaches inside the design, so it runs on a build of its own and not in the
 sign-off bench (section "Clocking of the slot registers"). The general bar
