@@ -437,7 +437,12 @@ After the tree:
   of margin, and the cells are legalized again.
 
 The scan hold stage (``flow/scan_hold.tcl``) reads the ``shift`` constraints
-and repairs hold on the scan paths, which are timed only in that mode.
+and repairs hold on the scan paths, which are timed only in that mode, to
+17 ps by the placement estimate (``SCAN_HOLD_MARGIN``). Release 1.1 used the
+tree's 15 ps there; its worst hold path at FF, a flop's output straight into
+the next flop's scan input, then kept 11.0 ps after the route, below the
+12 ps that the Vt swap aims for, and the swap had no slower flavour for the
+launching RVT flop.
 
 Routing and finishing
 ---------------------

@@ -6,10 +6,10 @@ source flow/load.tcl
 
 # SHIFT HOLD REPAIR
 # Scan chains run straight from one flop to the next scan input, which is timed only in shift mode. This stage
-# repairs their hold at every corner, and the stages after it work in functional mode.
+# repairs their hold at every corner to SCAN_HOLD_MARGIN, and the stages after it work in functional mode.
 estimate_parasitics -placement
 report_worst_slack -min
-repair_hold $::env(HOLD_MARGIN)
+repair_hold $::env(SCAN_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect
