@@ -357,3 +357,24 @@ something are beside this file.
        47.7 GB); 46 sign-off DRC markers
      - 22,044 (sign-off)
      - "Release 1.1"
+   * - macro clock step rewritten (trial, not kept): the clock tree stage
+       alone on release 1.1's placed database
+     - 2
+     - clock tree
+     - +1.6 (estimate)
+     - 0
+     - -4.8 (FF, estimate, before the scan hold stage)
+     - not run
+     - not run
+     - not measured
+     - "Macro clock step and scan hold margin trials"
+   * - scan hold stage at 17 ps (and 20 ps) on release 1.1's tree database
+     - 2
+     - scan hold
+     - not measured
+     - not measured
+     - +17.3 (worst over the corners, shift mode, estimate)
+     - not run
+     - not run
+     - +0.1 % (270 buffers)
+     - "Macro clock step and scan hold margin trials"
