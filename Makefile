@@ -231,7 +231,7 @@ worst-paths: $(OUT)/final.odb $(OUT)/final.spef scripts/worst_paths.tcl scripts/
 # reject. Sign-off exits 0 when every failing check stands in signoff/pending.
 OWN_CHECKS = check-floorplan check-floorplan-fails check-clock check-clock-fails check-slvt check-slvt-fails \
 	check-macro-pins check-macro-pins-fails scan-sim scan-sim-fails xprop-sim xprop-sim-fails views views-fails \
-	bench-clocking bench-clocking-fails
+	bench-clocking bench-clocking-fails mutant2-select mutant2-select-fails
 
 # The sign-off run and the own checks run side by side, on SIGNOFF_JOBS and OWN_CHECK_JOBS cores; the target fails
 # when either fails, after both have ended.
@@ -501,6 +501,31 @@ proofs-fails:
 		sby -f -d ../../$(PROOF_DIR)/$${proof}_fails $${proof}.sby fails > ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
 		grep "DONE (FAIL, rc=0)" ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
 	done
+
+# MUTANT 2 IN VERILATOR
+# Sign-off mutant 2 reads outside its 256-bit vector, where no equivalence proof can close. The select as the sign-off
+# check's mutant netlist writes it, built with that check's Verilator settings, must read the same word with the
+# mutant on as with it off (three seeds, random starts as in the sign-off runs); built with a fault that stays inside
+# the vector, it must find differences.
+.PHONY: mutant2-select mutant2-select-fails
+MUTANT2_DIR = build/mutant2
+MUTANT2_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique --top-module mutant2_select -o sim
+mutant2_runs = for seed in 1 2 3; do $(MUTANT2_DIR)/$(1)/sim +verilator+seed+$$seed +verilator+rand+reset+2; done \
+	> $(MUTANT2_DIR)/$(1).log 2>&1
+
+mutant2-select: tests/proofs/mutant2_select.sv
+	rm -rf $(MUTANT2_DIR)/plain && mkdir -p $(MUTANT2_DIR)
+	$(MUTANT2_BUILD) -Mdir $(MUTANT2_DIR)/plain $< > $(MUTANT2_DIR)/plain_build.log 2>&1
+	$(call mutant2_runs,plain)
+	test "$$(grep -c '^PASS mutant 2 select: 1024 of 1024 words equal' $(MUTANT2_DIR)/plain.log)" = 3
+	! grep -q "^FAIL" $(MUTANT2_DIR)/plain.log
+
+mutant2-select-fails: tests/proofs/mutant2_select.sv
+	rm -rf $(MUTANT2_DIR)/fault && mkdir -p $(MUTANT2_DIR)
+	$(MUTANT2_BUILD) -DFAULT -Mdir $(MUTANT2_DIR)/fault $< > $(MUTANT2_DIR)/fault_build.log 2>&1
+	$(call mutant2_runs,fault)
+	test "$$(grep -c '^FAIL mutant 2 select: [1-9][0-9]* of 1024 words differ' $(MUTANT2_DIR)/fault.log)" = 3
 
 # BENCH ON A MUTANT
 # Sign-off mutant 107 (no prefetch of the next survivor word in lane 1, slot 0) leaves the peak rate and every level

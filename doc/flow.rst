@@ -733,6 +733,13 @@ it, these checks of our own, each also on an input that it must reject:
        stops the run when a slot register changes between rising clock
        edges (verification notes, section "Clocking of the slot registers")
      - the bench built on sign-off mutant 12
+   * - ``mutant2-select``
+     - the select of sign-off mutant 2, as its mutant netlist writes it and
+       built with the sign-off bench's Verilator settings, reads the same
+       word with the mutant on as off, for all 16 indices and 64 random
+       vectors at three seeds (verification notes, section "Mutant
+       survivors")
+     - the select with offset bit 4 inverted, inside the vector
 
 ``make ci`` runs the sign-off checks ``lock``, ``design`` and ``bench``
 (``FUNCTION_CHECKS`` adds ``mutants`` once the testbench passes), the flow

@@ -387,9 +387,16 @@ What each proof takes as given, and what it leaves out:
   zero, and the mutant makes it a negative offset (the index times 16, less
   256). Yosys leaves a select outside the vector unknown, so no equivalence
   proof can close. The sign-off check's netlist writes the select as
-  ``[$signed({1'b1, index, 4'h0}) +: 16]`` on the 256-bit vector. Verilator
-  reads the same word as without the mutant, which we checked on a 256-bit
-  vector for all 16 indices, so no bench can catch it either.
+  ``[$signed({on, index, 4'h0}) +: 16]`` on the 256-bit vector, with ``on``
+  the mutant's enable. Verilator reads the same word as without the mutant,
+  so no bench can catch it either. ``make mutant2-select`` builds that select
+  with the sign-off bench's Verilator settings (``--x-initial unique``,
+  ``--x-assign unique``, random starts) and compares the word read with the
+  mutant on and off for all 16 indices and 64 random vectors at three seeds:
+  all 1,024 words are equal at each seed. ``make mutant2-select-fails``
+  builds it with offset bit 4 inverted instead, inside the vector, and finds
+  all 1,024 words different at each seed. Both are among the own checks of
+  ``make signoff``.
 
 The reasons for the two control survivors:
 

@@ -130,8 +130,9 @@ It builds everything from a clean checkout to the GDS, runs `signoff run
 signoff/rdoq.toml` in full, and then the project's own checks: the floorplan
 and scan targets, insertion delay and skew at each corner, the SLVT share,
 the block's M4 spacing to the macros' supply pins, a scan shift through
-every chain, a four-state run from reset, the hand-off views (`make views`)
-and the slot registers' clocking in every bench run, each also on an input
+every chain, a four-state run from reset, the hand-off views (`make views`),
+the slot registers' clocking in every bench run and the select of mutant 2
+in Verilator, each also on an input
 that it must reject
 (flow notes, section "Checks"). The sign-off run (11 cores) and the own
 checks (four at a time) run side by side, and the target fails when either
