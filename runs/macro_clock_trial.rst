@@ -1,11 +1,11 @@
 Macro clock step and scan hold margin trials
 ============================================
 
-Two stage runs on the databases of release 1.1 (record "Release 1.1"), each
-on a scratch clone with the clock tree stage or the scan hold stage run
-alone at 8 threads. Neither layout was routed. The first trial decided to
-keep the macro clock step as it is; the second set the scan hold margin of
-the flow (``SCAN_HOLD_MARGIN``).
+Three stage runs on the databases of release 1.1 (record "Release 1.1"),
+each on a scratch clone with the clock tree stage or the scan hold stage
+run alone (at 8 threads, except where noted). No layout was routed. The two
+macro clock trials decided to keep the macro clock step as it is; the scan
+hold trial set the scan hold margin of the flow (``SCAN_HOLD_MARGIN``).
 
 Macro clock step
 ----------------
@@ -62,9 +62,23 @@ is therefore 60 to 120 um from its macro. The correction moved macros onto
 upper-level nets, several onto one net, and their long wires slowed the
 registers below those nets (the mean rose by 5.6 ps) and the other macros
 on them, so that a correction measured on one net did not carry to the
-next. The step was left as in release 1.1. A branch of the tree of its own
-for the north macros, taken from a leaf-level net and trimmed beside the
-macros, is the next idea; it was not tried.
+next.
+
+A second trial (not kept) put each macro's buffer, a BUFx8, beside the tree
+net's driver, so that the tree net carried one more input pin and the
+buffer drove the long wire; it predicted 40 ps for the buffer and 0.2 ps a
+um, allowed moves only within 40 um of the first net's driver and to nets
+that no other macro used, and ran at 6 threads on a tree that was not
+identical to release 1.1's. The first choice missed by +16 to +117 ps: a
+buffer driving 36 to 163 um of unbuffered wire into a macro pin is far
+slower than a linear model says, and its delay grows with the square of the
+length. By round 4 the errors still ran from -57 to +110 ps, and the run
+was stopped there.
+
+The step was left as in release 1.1. The long wire to the north macros needs
+repeaters at whichever end the buffer stands; a buffered branch of its own,
+taken from a leaf-level net and trimmed beside the macros, is the next idea,
+and it was not tried.
 
 Scan hold margin
 ----------------

@@ -368,6 +368,17 @@ something are beside this file.
      - not run
      - not measured
      - "Macro clock step and scan hold margin trials"
+   * - macro clock buffers beside the tree nets' drivers (trial, stopped
+       after round 4 of 8): the clock tree stage alone at 6 threads
+     - 2
+     - clock tree (stopped in the macro clock step)
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - "Macro clock step and scan hold margin trials"
    * - scan hold stage at 17 ps (and 20 ps) on release 1.1's tree database
      - 2
      - scan hold
