@@ -178,6 +178,10 @@ sign-off run and the own checks.
   and "Release 1.1").
   Over the registers alone the skew is 61.5 ps. The check applies the
   constraints' 5% late derate to the arrivals.
+- Since commit 5dbefba the scan hold stage repairs scan paths to 17 ps
+  instead of 15 ps (record "Macro clock step and scan hold margin trials");
+  release 1.1 was built before it, and no layout of the flow with it is
+  recorded here yet.
 - The release 1.1 run began on commit f1caa80 and took in commit bd41366
   (the Vt swap's hold margin and the flow notes) during the clock tree
   stage, before any stage that reads those files, so every stage ran once
