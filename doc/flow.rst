@@ -438,11 +438,12 @@ After the tree:
 
 The scan hold stage (``flow/scan_hold.tcl``) reads the ``shift`` constraints
 and repairs hold on the scan paths, which are timed only in that mode, to
-17 ps by the placement estimate (``SCAN_HOLD_MARGIN``). Release 1.1 used the
-tree's 15 ps there; its worst hold path at FF, a flop's output straight into
-the next flop's scan input, then kept 11.0 ps after the route, below the
-12 ps that the Vt swap aims for, and the swap had no slower flavour for the
-launching RVT flop.
+15 ps by the placement estimate (``SCAN_HOLD_MARGIN``). A run at 17 ps
+inserted 270 buffers instead of 33, but the worst hold path at FF, a
+flop's output straight into the next flop's scan input, came out at 7.2 ps
+instead of release 1.1's 11.0 ps: the stage had inserted nothing on it at
+either margin, and the new route made its capture clock 4.0 ps later (record
+"Scan hold margin of 17 ps, routed").
 
 Routing and finishing
 ---------------------

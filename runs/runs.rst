@@ -389,3 +389,15 @@ something are beside this file.
      - not run
      - +0.1 % (270 buffers)
      - "Macro clock step and scan hold margin trials"
+   * - scan hold margin of 17 ps: ``make signoff`` on a fresh clone of
+       ``5dbefba``, every stage once (not kept; margin back to 15 ps)
+     - 2
+     - final, GDS, whole sign-off run (SIGNOFF OPEN, 24 passed)
+     - +12.6 (sign-off)
+     - 0
+     - +7.2 (FF, sign-off)
+     - 0
+     - 0 router violations after 7 passes (2 h 32 min, 13 threads,
+       47.75 GB); 46 sign-off DRC markers
+     - 22,072 (sign-off)
+     - "Scan hold margin of 17 ps, routed"

@@ -178,14 +178,16 @@ sign-off run and the own checks.
   and "Release 1.1").
   Over the registers alone the skew is 61.5 ps. The check applies the
   constraints' 5% late derate to the arrivals.
-- Since commit 5dbefba the scan hold stage repairs scan paths to 17 ps
-  instead of 15 ps (record "Macro clock step and scan hold margin trials");
-  release 1.1 was built before it, and no layout of the flow with it is
-  recorded here yet.
 - The release 1.1 run began on commit f1caa80 and took in commit bd41366
   (the Vt swap's hold margin and the flow notes) during the clock tree
   stage, before any stage that reads those files, so every stage ran once
-  on the files of bd41366; no run has yet started on the commit that it
-  builds. The commits after bd41366 change documents only.
+  on the files of bd41366. The one run that started on the commit that it
+  builds, `make signoff` on 5dbefba with the scan hold margin at 17 ps,
+  said SIGNOFF OPEN with the same four open and every own check passing,
+  but held only 7.2 ps at FF on the same scan path, so the margin went
+  back to 15 ps and release 1.1 stands (record "Scan hold margin of 17 ps,
+  routed"). The flow now does what bd41366's did (the scan hold margin is
+  a setting of its own, at the same 15 ps); the other commits since add
+  documents, records and the `mutant2-select` checks.
 - The design has two lanes and eight macros instead of three and twelve
   (record "First synthesis and the number of lanes").
