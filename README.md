@@ -156,7 +156,8 @@ sign-off run and the own checks.
   the gate clones changed nothing. It stands as a `tool:` row; `equiv` (the
   final netlist against the synthesis netlist, which passed `rtl` on the
   first layout) stands in. Tried again at sign-off 1.6d on release 1.0,
-  on the three layouts after it and on release 1.1: the same 44.
+  on the three layouts after it, on release 1.1 and on the run of record
+  "Scan hold margin of 17 ps, routed": the same 44.
 - Mixed streams reach 0.5458 of full rate; three designs were tried and the
   best reached 0.9451, limited by one traceback engine a slot (record
   "Mixed-stream throughput"). The RTL is unchanged.
