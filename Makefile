@@ -505,8 +505,8 @@ proofs-fails:
 # MUTANT 2 IN VERILATOR
 # Sign-off mutant 2 reads outside its 256-bit vector, where no equivalence proof can close. The select as the sign-off
 # check's mutant netlist writes it, built with that check's Verilator settings, must read the same word with the
-# mutant on as with it off (three seeds, random starts as in the sign-off runs); built with a fault that stays inside
-# the vector, it must find differences.
+# mutant on as with it off on the zero, one-hot and random vectors (three seeds, random starts as in the sign-off
+# runs); built with a fault that stays inside the vector, it must find differences.
 .PHONY: mutant2-select mutant2-select-fails
 MUTANT2_DIR = build/mutant2
 MUTANT2_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -518,14 +518,14 @@ mutant2-select: tests/proofs/mutant2_select.sv
 	rm -rf $(MUTANT2_DIR)/plain && mkdir -p $(MUTANT2_DIR)
 	$(MUTANT2_BUILD) -Mdir $(MUTANT2_DIR)/plain $< > $(MUTANT2_DIR)/plain_build.log 2>&1
 	$(call mutant2_runs,plain)
-	test "$$(grep -c '^PASS mutant 2 select: 1024 of 1024 words equal' $(MUTANT2_DIR)/plain.log)" = 3
+	test "$$(grep -c '^PASS mutant 2 select: 5136 of 5136 words equal' $(MUTANT2_DIR)/plain.log)" = 3
 	! grep -q "^FAIL" $(MUTANT2_DIR)/plain.log
 
 mutant2-select-fails: tests/proofs/mutant2_select.sv
 	rm -rf $(MUTANT2_DIR)/fault && mkdir -p $(MUTANT2_DIR)
 	$(MUTANT2_BUILD) -DFAULT -Mdir $(MUTANT2_DIR)/fault $< > $(MUTANT2_DIR)/fault_build.log 2>&1
 	$(call mutant2_runs,fault)
-	test "$$(grep -c '^FAIL mutant 2 select: [1-9][0-9]* of 1024 words differ' $(MUTANT2_DIR)/fault.log)" = 3
+	test "$$(grep -c '^FAIL mutant 2 select: [1-9][0-9]* of 5136 words differ' $(MUTANT2_DIR)/fault.log)" = 3
 
 # BENCH ON A MUTANT
 # Sign-off mutant 107 (no prefetch of the next survivor word in lane 1, slot 0) leaves the peak rate and every level

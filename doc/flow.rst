@@ -737,13 +737,14 @@ it, these checks of our own, each also on an input that it must reject:
    * - ``mutant2-select``
      - the select of sign-off mutant 2, as its mutant netlist writes it and
        built with the sign-off bench's Verilator settings, reads the same
-       word with the mutant on as off, for all 16 indices and 64 random
-       vectors at three seeds (verification notes, section "Mutant
-       survivors")
+       word with the mutant on as off, for all 16 indices on the zero
+       vector, the 256 one-hot vectors and 64 random vectors at three seeds
+       (verification notes, section "Mutant survivors")
      - the select with offset bit 4 inverted, inside the vector
 
 ``make ci`` runs the sign-off checks ``lock``, ``design`` and ``bench``
 (``FUNCTION_CHECKS`` adds ``mutants`` once the testbench passes), the flow
 through detailed placement with eight threads, both floorplan checks, and
-``signoff run --early`` on the placed database. Any failure stops it with a
-non-zero exit.
+``signoff run --early`` on the placed database. The sign-off checks run
+beside the flow, since neither reads what the other writes. Any failure
+stops it with a non-zero exit.

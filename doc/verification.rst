@@ -392,10 +392,13 @@ What each proof takes as given, and what it leaves out:
   so no bench can catch it either. ``make mutant2-select`` builds that select
   with the sign-off bench's Verilator settings (``--x-initial unique``,
   ``--x-assign unique``, random starts) and compares the word read with the
-  mutant on and off for all 16 indices and 64 random vectors at three seeds:
-  all 1,024 words are equal at each seed. ``make mutant2-select-fails``
-  builds it with offset bit 4 inverted instead, inside the vector, and finds
-  all 1,024 words different at each seed. Both are among the own checks of
+  mutant on and off for all 16 indices at three seeds, on the zero vector,
+  the 256 one-hot vectors and 64 random vectors: all 5,136 words are equal
+  at each seed. Each bit of a select is a constant or one bit of the vector,
+  so equal words on the zero and one-hot vectors mean equal words on every
+  vector, for every index. ``make mutant2-select-fails`` builds it with
+  offset bit 4 inverted instead, inside the vector, and finds 1,536 of the
+  5,136 words different at each seed. Both are among the own checks of
   ``make signoff``.
 
 The reasons for the two control survivors:
