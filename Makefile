@@ -274,11 +274,14 @@ function:
 	python3 -m pytest -q tests/test_model.py
 	signoff run signoff/rdoq.toml --only $(FUNCTION_CHECKS) --out build/signoff/rdoq.function
 
+# The function checks and the flow up to detailed placement share nothing, so CI runs them side by side.
+.PHONY: ci-layout
 ci:
-	$(MAKE) function
+	$(MAKE) --output-sync=recurse -j2 function ci-layout
+
+ci-layout:
 	$(MAKE) THREADS=8 detail-place
-	$(MAKE) THREADS=8 check-floorplan check-floorplan-fails
-	$(MAKE) early
+	$(MAKE) THREADS=8 check-floorplan check-floorplan-fails early
 
 clean:
 	rm -rf $(OUT)

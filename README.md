@@ -122,7 +122,8 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
 synthesis and the flow through detailed placement, the floorplan and scan
 target check (and its run on a wrong settings file, which must fail), and
-`signoff run --early` on the placed database. `.ci/run` calls it.
+`signoff run --early` on the placed database. The sign-off function checks
+and the flow run side by side. `.ci/run` calls it.
 
     make signoff
 
