@@ -483,12 +483,13 @@ views-fails: $(VIEWS)/rdoq_FF.lib $(VIEWS)/rdoq_top.v $(VIEWS)/port_timing_flat_
 # runs once on a fault that it must find, which is what the fails task of each SBY file expects.
 .PHONY: proofs proofs-fails
 
-PROOFS = table_bank rate_mutant5 trellis_mutant5 sig_load traceback_mutant22
+PROOFS = table_bank rate_mutant5 trellis_mutant5 sig_load traceback_mutant22 forward_feed sig_mutant12
 PROOF_DIR = build/proofs
-PROOF_VARIANTS = mutant22 fault5 fault10 fault12 fault22
+PROOF_VARIANTS = mutant12 mutant22 fault5 fault10 fault12 fault12copy fault12feed fault22
 
 $(PROOF_DIR)/%/.copied: tests/proofs/mutant_copy.py $(RTL_FILES)
-	python3 tests/proofs/mutant_copy.py $* $(PROOF_DIR)/$* $(if $(filter %22,$*),--rename _mutant22)
+	python3 tests/proofs/mutant_copy.py $* $(PROOF_DIR)/$* $(if $(filter %22,$*),--rename _mutant22) \
+		$(if $(filter mutant12 fault12copy,$*),--rename _mutant12)
 	touch $@
 
 proofs proofs-fails: $(foreach variant,$(PROOF_VARIANTS),$(PROOF_DIR)/$(variant)/.copied)

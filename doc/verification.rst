@@ -77,11 +77,11 @@ The sign-off mutant check (default draw, ``LANES = 2``) first left six of the
 ties to the ``edge`` run, which caught general mutant 29, and a rate floor to
 the ``mixed`` run, which caught control mutant 107. The control bar (70 %) is
 met. The general bar (85 %) is not, because five general mutants survive.
-Three of them are proved equivalent by our own proofs, a fourth is proved
-equivalent outside reset only, and the fifth reads outside its vector, which
-no bench in Verilator can see. The sign-off check's own proofs stop after
-20 s of CPU time and closed on none of the five, and it does not take ours,
-so it still counts all five as survivors. Its ``patience`` setting does not
+Four of them are proved equivalent by our own proofs, mutant 12 with two
+facts read from the RTL (section "Weaknesses"), and the fifth reads outside
+its vector, which no bench in Verilator can see. The sign-off check's own
+proofs stop after 20 s of CPU time and closed on none of the five, and it
+does not take ours, so it still counts all five as survivors. Its ``patience`` setting does not
 lengthen them: a run of ``signoff run --only lock,design,bench,mutants -j 4``
 on commit ``dbd1987`` with a scratch configuration that added
 ``patience = 4`` to ``signoff/rdoq.toml`` gave the same 25 of 30 and 18 of
@@ -143,7 +143,7 @@ run at ``08c7108`` left 25 of 30 and 17 of 20.
    * - 12
      - ``rdoq_rate``, lane 1: clock inverted at the gate of significance word
        2 of slot 0
-     - proved outside reset; caught by ``make bench-clocking-fails``, not by
+     - proved equivalent; caught by ``make bench-clocking-fails``, not by
        the sign-off bench
    * - 22
      - ``rdoq_traceback``, lane 1 slot 0: bit 6 of ``words_left`` set at start
@@ -337,6 +337,22 @@ zeros, as in the sign-off check's own proofs.
        copies the words, in the forward pass clocked through the lane's gate.
      - abc pdr, PASS in 23 s
      - ``block_ready`` set by reset, found by abc bmc3 within 20 steps
+   * - ``forward_feed``
+     - 12
+     - From zeros with reset, the forward pass announces a unit only to a
+       free slot, switches a block only with a coefficient and a ready block,
+       and switches blocks with a slot's first coefficient after reset.
+     - abc pdr, PASS in 2 s
+     - the unit's first group without a block switch, found by abc bmc3 at
+       step 35
+   * - ``sig_mutant12``
+     - 12
+     - From zeros with reset, two rate units, the second with mutant 12, give
+       the forward pass the same control and their trellises the same
+       outputs in every cycle.
+     - smtbmc z3, k-induction of depth 3, PASS in 931 s
+     - the mutant's word also loaded in a copy cycle of slot 0, found by abc
+       bmc3 at step 72 on the word's own assertions
 
 The times are SBY's wall-clock times from one ``make proofs`` run at commit
 ``9e1c01f`` (RTL as in ``aca8826``), on two shared cores. The whole target
@@ -347,6 +363,17 @@ own. For ``sig_load`` we first tried a fault in which significance reads do
 not wait for the copy. Its counterexample is deep, and neither PDR in
 20 minutes nor a bounded search of 48 steps found it, so the fault run now
 uses a fault found at the first step after reset.
+
+The two mutant 12 proofs were added later and timed apart, on the RTL of
+``219c1d3`` on a shared machine. ``make proofs`` with
+``PROOFS="traceback_mutant22 forward_feed sig_mutant12"`` took 15.6 minutes,
+and a full ``make proofs-fails`` took 36 s, with every fault run ending in
+FAIL. Two earlier runs of ``sig_mutant12``, before its assertions on the
+mutant's word were named, passed in 444 s and 460 s. The fault run of
+``sig_mutant12`` checks only the assertions on the mutant's word, which keeps
+the data paths out of the search. With all assertions and a reset of one
+cycle, a bounded search reached 22 steps in 15 minutes, short of the 42 steps
+at which the word's assertions alone fail with that reset.
 
 What each proof takes as given, and what it leaves out:
 
@@ -373,16 +400,58 @@ What each proof takes as given, and what it leaves out:
   the invariant that lets induction close: while a unit is walked, the
   copies differ only in the count of words left, by 64, and in reads after
   the last word.
-- Mutant 12. The proof also states why the claim holds, which lets the
-  engine close: a slot that has a switch in the tag stages before its copy,
-  or a block ready to switch, still owes the copy, and a slot that owes it
-  reads no significance word. During reset both clock gates of the significance path are
-  open, so the mutant's copy register leaves reset holding the macro's read
-  data of the last reset cycle instead of the cycle before. In the kit's
-  macro model both are unknown. The first unit of a slot copies the words
-  before its first coefficient needs them, and no output of the forward pass
-  is loaded from an idle slot, so we expect no output to change. This part
-  is argued, not proved, so mutant 12 stays open.
+- Mutant 12 outside reset. ``sig_load`` also states why its claim holds,
+  which lets the engine close: a slot that has a switch in the tag stages
+  before its copy, or a block ready to switch, still owes the copy, and a
+  slot that owes it reads no significance word.
+- Mutant 12 through reset. During reset every clock gate is open, so the
+  mutant's copy of slot 0 leaves reset holding the macro's read data of the
+  last reset cycle instead of the cycle before. ``sig_mutant12`` shows that
+  this never reaches the trellis. It runs two rate units, the design's and
+  the mutant's, on the same inputs, each driving a trellis of its own, and
+  every input is a register on the rising edge of ``free_clk`` with free
+  data. In the lane each input of the rate unit leaves a register of the
+  forward pass or logic behind one, and the bin-cost data leaves the output
+  register of the 128x64 macro, which the lane clocks with the pass's free
+  clock. ``test_enable`` is held low. The proof takes as given what the
+  forward pass gives the rate unit, and states the rest:
+
+  * A block switch comes with a coefficient and only once the slot's block is
+    ready, a slot's first coefficient after reset switches blocks, and a unit
+    is announced only to a free slot. ``forward_feed`` proves these on the
+    forward pass as written. It assumes in turn that the first group that a
+    slot takes after reset is the first group of a unit. ``rdoq_lane`` sets
+    ``slot_first`` when it assigns a unit to the slot and offers no group of
+    a slot before that, which we read from the RTL and did not prove.
+  * No significance word of a slot loads in a cycle in which the slot copies
+    its words, outside reset. This is ``sig_load``'s claim.
+  * Every register pair of the two rate units matches, and so does the latch
+    of every clock gate, except the mutant's word, the copy of slot 0 and
+    the significance data behind it.
+  * The mutant's word differs only while ``free_clk`` is low in a cycle in
+    which the design's gate of the word is open, and then holds the macro's
+    data, which the design loads at the next rising edge.
+  * The copy of slot 0 differs only until the slot's first copy after reset.
+    A valid coefficient in tag stage 4 has its slot's copy behind it, since
+    its slot has switched since reset and the switch reaches the copy in tag
+    stage 3 at the latest.
+  * Behind the copy, a stage's significance data differs only for a
+    coefficient that is not valid, and the O and G costs at the trellis only
+    when ``one_valid`` or ``more_valid`` is low. A pick of O or G implies its
+    valid bit. The trellis makes such edges dead whatever their cost, and Z
+    costs zero at a step that is not valid, so every trellis register,
+    ``metric`` included, matches in every cycle.
+
+  The forward pass takes nothing from its rate unit but ``unit_free``,
+  ``block_ready`` and the table read port, and feeds the step outputs only
+  to the trellis. As these match in every cycle, a forward pass built with
+  the mutant runs exactly as the design's, and every output of the pass,
+  ``end_cost`` included, is the same in every cycle. This last step is read
+  from ``rdoq_forward``, not proved. A bounded search on a miter of two
+  whole forward passes, which we tried first, reached 56 steps (28 cycles,
+  after a reset of two cycles) in 40 minutes without a difference, too
+  shallow to follow a unit through the trellis, so the proof is split at the
+  rate unit.
 - Mutant 2. The offset is 16 times a 4-bit index, so bit 8 is a constant
   zero, and the mutant makes it a negative offset (the index times 16, less
   256). Yosys leaves a select outside the vector unknown, so no equivalence
@@ -431,6 +500,10 @@ Weaknesses
   interface's figure is measured again.
 - The clocking check covers the rate unit's slot registers only, and runs on
   our own RTL builds, not in the sign-off bench or on the netlists.
+- The mutant 12 proofs take two facts from the RTL without proof: the lane
+  offers a slot no group before it assigns the slot a unit, and the forward
+  pass takes only control from its rate unit. They cover functional mode
+  only.
 - The assertion ``skid_overflow`` in ``rdoq_coef_store`` is checked whenever
   the internal reset is low, including the first ``clk`` edges from a random
   start, before ``rst_n`` has reached it. Our own build of the bench on the

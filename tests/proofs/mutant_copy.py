@@ -95,6 +95,34 @@ VARIANTS = {
             "        block_ready[s] <= 1'b1;\n      end else begin",
         )],
     },
+    "fault12feed": {
+        "rtl/rdoq_forward.sv": [(
+            "assign new_switch = group_unit_first | previous_first[group_slot]",
+            "assign new_switch = previous_first[group_slot]",
+        )],
+    },
+    # Mutant 12 with its word also loading in a copy cycle of its slot
+    "fault12copy": {
+        "rtl/rdoq_rate.sv": [
+            ("module rdoq_rate (",
+             "module rdoq_rate #(\n  parameter bit MUTANT = 0\n) ("),
+            ("      rdoq_clock_gate u_sig_gate (\n"
+             "        .clk         (free_clk),\n"
+             "        .enable      (clock_enable & read_pending & (read_slot == s[0]) & (table_address[2:0] == 3'(w))),",
+             "      rdoq_clock_gate #(\n"
+             "        .INVERT (MUTANT && s == 0 && w == 2)\n"
+             "      ) u_sig_gate (\n"
+             "        .clk         (free_clk),\n"
+             "        .enable      (clock_enable & ((read_pending & (read_slot == s[0]) & (table_address[2:0] == 3'(w)))\n"
+             "                                      | (MUTANT && s == 0 && w == 2 && sig_copy[s]))),"),
+        ],
+        "rtl/rdoq_clock_gate.sv": [
+            ("module rdoq_clock_gate (",
+             "module rdoq_clock_gate #(\n  parameter bit INVERT = 0\n) ("),
+            ("    .CLK  (clk),",
+             "    .CLK  (INVERT ? ~clk : clk),"),
+        ],
+    },
     "fault22": {
         "rtl/rdoq_traceback.sv": [(
             "words_left <= {start_groups, 1'b0};",
@@ -102,8 +130,6 @@ VARIANTS = {
         )],
     },
 }
-
-RENAMED = ["rdoq_traceback"]
 
 
 def main():
@@ -131,9 +157,8 @@ def main():
 
         name = pathlib.Path(path).stem
         if arguments.rename:
-            for module in RENAMED:
-                if module in copied:
-                    text = re.sub(rf"\b{module}\b", module + arguments.rename, text)
+            for module in copied:
+                text = re.sub(rf"\b{module}\b", module + arguments.rename, text)
             name += arguments.rename
         (folder / (name + ".sv")).write_text(text)
 

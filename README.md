@@ -162,13 +162,13 @@ sign-off run and the own checks.
 - Mixed streams reach 0.5458 of full rate; three designs were tried and the
   best reached 0.9451, limited by one traceback engine a slot (record
   "Mixed-stream throughput"). The RTL is unchanged.
-- The mutant check stays one under its bar. Mutants 5, 10 and 22 are proved
-  equivalent (`make proofs`), mutant 2 reads out of range where Verilator
-  returns the same word, and mutant 12 loads one slot word on the falling
-  edge, which no port shows. `make bench-clocking-fails` catches it with a
-  check bound inside the rate unit, which the sign-off bench may not carry
-  (verification notes, sections "Mutant survivors" and "Clocking of the slot
-  registers").
+- The mutant check stays one under its bar. Mutants 5, 10, 12 and 22 are
+  proved equivalent (`make proofs`, mutant 12 with two facts read from the
+  RTL), and mutant 2 reads out of range where Verilator returns the same
+  word. Mutant 12 loads one slot word on the falling edge, which no port
+  shows. `make bench-clocking-fails` catches it with a check bound inside the
+  rate unit, which the sign-off bench may not carry (verification notes,
+  sections "Mutant survivors" and "Clocking of the slot registers").
 - Hold at FF passes by 11.0 ps, where the Vt swap aims for 12 ps: the
   margin is for the block's hold inside a top, whose flat timing has not
   been run. The repair before the route keeps 15 ps on the global route's
