@@ -481,7 +481,11 @@ views-fails: $(VIEWS)/rdoq_FF.lib $(VIEWS)/rdoq_top.v $(VIEWS)/port_timing_flat_
 # MUTANT PROOFS
 # Survivors of the sign-off mutant check, proved equivalent by SBY (ABC's PDR, or k-induction on z3). Each proof also
 # runs once on a fault that it must find, which is what the fails task of each SBY file expects.
+# SBY runs PDR on ABC's anytime schedule, which shares time between outputs by the clock, so that a proof of 13 s
+# ran past 20 minutes on a loaded machine. ABC is called through abc_plain.sh, which drops that schedule.
 .PHONY: proofs proofs-fails
+
+PROOF_SBY = sby --abc $(CURDIR)/tests/proofs/abc_plain.sh
 
 PROOFS = table_bank rate_mutant5 trellis_mutant5 sig_load traceback_mutant22 forward_feed sig_mutant12
 PROOF_DIR = build/proofs
@@ -496,13 +500,13 @@ proofs proofs-fails: $(foreach variant,$(PROOF_VARIANTS),$(PROOF_DIR)/$(variant)
 
 proofs:
 	cd tests/proofs && for proof in $(PROOFS); do \
-		sby -f -d ../../$(PROOF_DIR)/$${proof}_proof $${proof}.sby proof > ../../$(PROOF_DIR)/$${proof}_proof.log || exit 1; \
+		$(PROOF_SBY) -f -d ../../$(PROOF_DIR)/$${proof}_proof $${proof}.sby proof > ../../$(PROOF_DIR)/$${proof}_proof.log || exit 1; \
 		grep "DONE (PASS" ../../$(PROOF_DIR)/$${proof}_proof.log || exit 1; \
 	done
 
 proofs-fails:
 	cd tests/proofs && for proof in $(PROOFS); do \
-		sby -f -d ../../$(PROOF_DIR)/$${proof}_fails $${proof}.sby fails > ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
+		$(PROOF_SBY) -f -d ../../$(PROOF_DIR)/$${proof}_fails $${proof}.sby fails > ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
 		grep "DONE (FAIL, rc=0)" ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
 	done
 

@@ -309,40 +309,40 @@ zeros, as in the sign-off check's own proofs.
      - Every word that the loader writes carries the same bank whether
        ``frame_bank`` loads as written or as the mutant loads it, in every
        cycle after a reset, from any start state.
-     - abc pdr, PASS in 271 s
+     - abc pdr, PASS in 528 s
      - ``frame_bank`` loaded with ``bank_free[0]`` not inverted
    * - ``rate_mutant5``
      - 5
      - Two rate units, the second also given ``feed_unit_start`` at any
        boundary feed, differ only in ``step_unit_start``, and only at a
        boundary step.
-     - abc &scorr and pdr, PASS in 15 s
+     - abc &scorr and pdr, PASS in 9 s
      - unit start taken one tag stage early
    * - ``trellis_mutant5``
      - 5
      - Two trellis copies, the second also given ``step_unit_start`` at any
        boundary step, have the same outputs in every cycle.
-     - smtbmc z3, k-induction of depth 6, PASS in 200 s
+     - smtbmc z3, k-induction of depth 6, PASS in 158 s
      - boundary adders fed from the start metric
    * - ``traceback_mutant22``
      - 22
      - A slot's traceback and its mutant make the same classes, addresses and
        done pulses, and every survivor read of the design as written is made
        alike by the mutant.
-     - smtbmc z3, k-induction of depth 6, PASS in under 1 s
+     - smtbmc z3, k-induction of depth 6, PASS in 1 s
      - ``words_left`` one word short
    * - ``sig_load``
      - 12
      - After reset, no significance word loads in a cycle in which its slot
        copies the words, in the forward pass clocked through the lane's gate.
-     - abc pdr, PASS in 23 s
+     - abc pdr, PASS in 48 s
      - ``block_ready`` set by reset, found by abc bmc3 within 20 steps
    * - ``forward_feed``
      - 12
      - From zeros with reset, the forward pass announces a unit only to a
        free slot, switches a block only with a coefficient and a ready block,
        and switches blocks with a slot's first coefficient after reset.
-     - abc pdr, PASS in 2 s
+     - abc pdr, PASS in 1 s
      - the unit's first group without a block switch, found by abc bmc3 at
        step 35
    * - ``sig_mutant12``
@@ -350,30 +350,31 @@ zeros, as in the sign-off check's own proofs.
      - From zeros with reset, two rate units, the second with mutant 12, give
        the forward pass the same control and their trellises the same
        outputs in every cycle.
-     - smtbmc z3, k-induction of depth 3, PASS in 931 s
+     - smtbmc z3, k-induction of depth 3, PASS in 1,023 s
      - the mutant's word also loaded in a copy cycle of slot 0, found by abc
        bmc3 at step 72 on the word's own assertions
 
-The times are SBY's wall-clock times from one ``make proofs`` run at commit
-``9e1c01f`` (RTL as in ``aca8826``), on two shared cores. The whole target
-took 8.5 minutes. ``make proofs-fails`` took 24 s, and every fault run ended
-in FAIL, as it must. Each fault run shows
-that its proof can fail, but not every assertion was seen to fail on its
-own. For ``sig_load`` we first tried a fault in which significance reads do
-not wait for the copy. Its counterexample is deep, and neither PDR in
-20 minutes nor a bounded search of 48 steps found it, so the fault run now
-uses a fault found at the first step after reset.
+The times are SBY's wall-clock times from one ``make proofs`` run with the
+plain schedule described below, on the RTL of ``aca8826``, beside a flow run
+on the same machine. The whole target took
+29.6 minutes, and ``make proofs-fails`` took 39 s, with every fault run
+ending in FAIL, as it must. Each fault run shows that its proof can fail,
+but not every assertion was seen to fail on its own. For ``sig_load`` we
+first tried a fault in which significance reads do not wait for the copy.
+Its counterexample is deep, and neither PDR in 20 minutes nor a bounded
+search of 48 steps found it, so the fault run now uses a fault found at the
+first step after reset. The fault run of ``sig_mutant12`` checks only the
+assertions on the mutant's word, which keeps the data paths out of the
+search. With all assertions and a reset of one cycle, a bounded search
+reached 22 steps in 15 minutes, short of the 42 steps at which the word's
+assertions alone fail with that reset.
 
-The two mutant 12 proofs were added later and timed apart, on the RTL of
-``219c1d3`` on a shared machine. ``make proofs`` with
-``PROOFS="traceback_mutant22 forward_feed sig_mutant12"`` took 15.6 minutes,
-and a full ``make proofs-fails`` took 36 s, with every fault run ending in
-FAIL. Two earlier runs of ``sig_mutant12``, before its assertions on the
-mutant's word were named, passed in 444 s and 460 s. The fault run of
-``sig_mutant12`` checks only the assertions on the mutant's word, which keeps
-the data paths out of the search. With all assertions and a reset of one
-cycle, a bounded search reached 22 steps in 15 minutes, short of the 42 steps
-at which the word's assertions alone fail with that reset.
+SBY runs ABC's PDR on its anytime schedule, which gives each output time
+slices by the clock. On the same model ``sig_load`` passed in 13 s on a quiet
+machine and ran 29 minutes without an end beside a flow run. ``make proofs``
+therefore calls ABC through ``tests/proofs/abc_plain.sh``, which runs PDR on
+its plain schedule. Two such runs of ``sig_load`` side by side printed the
+same steps and passed in about a minute each.
 
 What each proof takes as given, and what it leaves out:
 

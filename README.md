@@ -142,7 +142,7 @@ where memory and swap together are below 96 GB, which needs root
 (`scripts/swap.sh`). On this machine (15 cores, 47 GB) the release 1.1 run took 4 h 22 min from
 a fresh clone, 2 h 16 min of it in the detailed route and 43 min in the
 sign-off run and the own checks.
-`make proofs` runs the mutant survivors' equivalence proofs, outside CI.
+`make proofs` runs the mutant survivors' equivalence proofs (about 30 minutes), outside CI.
 
 ## Open items
 
