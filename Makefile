@@ -489,7 +489,13 @@ PROOF_SBY = sby --abc $(CURDIR)/tests/proofs/abc_plain.sh
 
 PROOFS = table_bank rate_mutant5 trellis_mutant5 sig_load traceback_mutant22 forward_feed sig_mutant12
 PROOF_DIR = build/proofs
-PROOF_VARIANTS = mutant12 mutant22 fault5 fault10 fault12 fault12copy fault12feed fault22
+PROOF_VARIANTS = mutant12 mutant22 fault5 fault10 fault12 fault12copy fault12feed fault22 faultwiring
+
+# The mutant 12 proofs end at the rate unit and the trellis, so the forward pass's wiring between them is checked
+# on its netlist with the two kept as boxes.
+FORWARD_SOURCES = tests/proofs/icg_model.sv rtl/rdoq_clock_gate.sv rtl/rdoq_cand.sv rtl/rdoq_rate.sv rtl/rdoq_trellis.sv
+forward_netlist = yosys -q -p "read_slang --top rdoq_forward --blackboxed-module rdoq_rate --blackboxed-module rdoq_trellis \
+	$(FORWARD_SOURCES) $(1); hierarchy -top rdoq_forward; proc; write_json $(PROOF_DIR)/$(2).json"
 
 $(PROOF_DIR)/%/.copied: tests/proofs/mutant_copy.py $(RTL_FILES)
 	python3 tests/proofs/mutant_copy.py $* $(PROOF_DIR)/$* $(if $(filter %22,$*),--rename _mutant22) \
@@ -503,12 +509,17 @@ proofs:
 		$(PROOF_SBY) -f -d ../../$(PROOF_DIR)/$${proof}_proof $${proof}.sby proof > ../../$(PROOF_DIR)/$${proof}_proof.log || exit 1; \
 		grep "DONE (PASS" ../../$(PROOF_DIR)/$${proof}_proof.log || exit 1; \
 	done
+	$(call forward_netlist,rtl/rdoq_forward.sv,forward_wiring)
+	python3 tests/proofs/forward_wiring.py $(PROOF_DIR)/forward_wiring.json
 
 proofs-fails:
 	cd tests/proofs && for proof in $(PROOFS); do \
 		$(PROOF_SBY) -f -d ../../$(PROOF_DIR)/$${proof}_fails $${proof}.sby fails > ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
 		grep "DONE (FAIL, rc=0)" ../../$(PROOF_DIR)/$${proof}_fails.log || exit 1; \
 	done
+	$(call forward_netlist,$(PROOF_DIR)/faultwiring/rdoq_forward.sv,forward_wiring_fault)
+	! python3 tests/proofs/forward_wiring.py $(PROOF_DIR)/forward_wiring_fault.json > $(PROOF_DIR)/forward_wiring_fault.log
+	grep "^FAIL rate output cost_zero is read by" $(PROOF_DIR)/forward_wiring_fault.log
 
 # MUTANT 2 IN VERILATOR
 # Sign-off mutant 2 reads outside its 256-bit vector, where no equivalence proof can close. The select as the sign-off

@@ -77,8 +77,8 @@ The sign-off mutant check (default draw, ``LANES = 2``) first left six of the
 ties to the ``edge`` run, which caught general mutant 29, and a rate floor to
 the ``mixed`` run, which caught control mutant 107. The control bar (70 %) is
 met. The general bar (85 %) is not, because five general mutants survive.
-Four of them are proved equivalent by our own proofs, mutant 12 with two
-facts read from the RTL (section "Weaknesses"), and the fifth reads outside
+Four of them are proved equivalent by our own proofs, mutant 12 with one
+fact read from the RTL (section "Weaknesses"), and the fifth reads outside
 its vector, which no bench in Verilator can see. The sign-off check's own
 proofs stop after 20 s of CPU time and closed on none of the five, and it
 does not take ours, so it still counts all five as survivors. Its ``patience`` setting does not
@@ -447,8 +447,14 @@ What each proof takes as given, and what it leaves out:
   ``block_ready`` and the table read port, and feeds the step outputs only
   to the trellis. As these match in every cycle, a forward pass built with
   the mutant runs exactly as the design's, and every output of the pass,
-  ``end_cost`` included, is the same in every cycle. This last step is read
-  from ``rdoq_forward``, not proved. A bounded search on a miter of two
+  ``end_cost`` included, is the same in every cycle. ``make proofs`` checks
+  that wiring on the forward pass's netlist, with the rate unit and the
+  trellis kept as boxes (``tests/proofs/forward_wiring.py``): every other
+  output of the rate unit is read by the trellis port of its name alone, and
+  the trellis takes nothing but those outputs and the clocks, enables and
+  reset of the rate unit. ``make proofs-fails`` runs it on a copy in which
+  ``cost_zero`` also reaches the trellis's ``step_unit_end``, and it fails
+  there. A bounded search on a miter of two
   whole forward passes, which we tried first, reached 56 steps (28 cycles,
   after a reset of two cycles) in 40 minutes without a difference, too
   shallow to follow a unit through the trellis, so the proof is split at the
@@ -501,10 +507,9 @@ Weaknesses
   interface's figure is measured again.
 - The clocking check covers the rate unit's slot registers only, and runs on
   our own RTL builds, not in the sign-off bench or on the netlists.
-- The mutant 12 proofs take two facts from the RTL without proof: the lane
-  offers a slot no group before it assigns the slot a unit, and the forward
-  pass takes only control from its rate unit. They cover functional mode
-  only.
+- The mutant 12 proofs take one fact from the RTL without proof: the lane
+  offers a slot no group before it assigns the slot a unit. They cover
+  functional mode only.
 - The assertion ``skid_overflow`` in ``rdoq_coef_store`` is checked whenever
   the internal reset is low, including the first ``clk`` edges from a random
   start, before ``rst_n`` has reached it. Our own build of the bench on the

@@ -123,6 +123,13 @@ VARIANTS = {
              "    .CLK  (INVERT ? ~clk : clk),"),
         ],
     },
+    # A step output of the rate unit that also reaches logic outside the trellis
+    "faultwiring": {
+        "rtl/rdoq_forward.sv": [(
+            "    .step_unit_end   (step_unit_end),",
+            "    .step_unit_end   (step_unit_end | cost_zero[0]),",
+        )],
+    },
     "fault22": {
         "rtl/rdoq_traceback.sv": [(
             "words_left <= {start_groups, 1'b0};",

@@ -70,7 +70,7 @@ and scan_en leaves" and the record "Earlier layouts".
 | SLVT share | at most 32% of cells | 20.45% of 144,787 logic cells | 20.54% | `make check-slvt` |
 | starting utilization, outline | 54%, 55,694 um2 at most | 53.9%, 55,693 um2 | the same | `make check-floorplan`, sign-off `goals` |
 | cells | 156,000 at most | 112,539 (buffers and ties aside); 120,572 synthesized | the same | sign-off `size` |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 18 of 20; four survivors proved equivalent, one of them with two facts read from the RTL | the same | sign-off `mutants`, `make proofs` |
+| mutants | 26 of 30, 14 of 20 | 25 of 30 (miss), 18 of 20; four survivors proved equivalent, one of them with one fact read from the RTL | the same | sign-off `mutants`, `make proofs` |
 | equivalence, gate-level runs, crossings, coverage, power, grid | pass | pass | pass | sign-off `equiv`, `gatesim`, `crossings`, `coverage`, `power`, `grid` |
 | RTL against the netlist | pass | the same 44 cycle-0 differences (`tool:`) | the same | sign-off `rtl` |
 | scan shift, four-state run | every chain; no unknown control output | 12 of 12; pass | 12 of 12; pass | `make scan-sim`, `make xprop-sim` |
@@ -163,7 +163,7 @@ sign-off run and the own checks.
   best reached 0.9451, limited by one traceback engine a slot (record
   "Mixed-stream throughput"). The RTL is unchanged.
 - The mutant check stays one under its bar. Mutants 5, 10, 12 and 22 are
-  proved equivalent (`make proofs`, mutant 12 with two facts read from the
+  proved equivalent (`make proofs`, mutant 12 with one fact read from the
   RTL), and mutant 2 reads out of range where Verilator returns the same
   word. Mutant 12 loads one slot word on the falling edge, which no port
   shows. `make bench-clocking-fails` catches it with a check bound inside the
