@@ -42,20 +42,24 @@ module rdoq #(
 
   // RESETS
   logic reset;
+  logic port_reset;
   logic apb_reset;
+  logic apb_port_reset;
 
   rdoq_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .reset_n   (rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+    .clk        (clk),
+    .reset_n    (rst_n),
+    .test_mode  (test_mode),
+    .reset      (reset),
+    .port_reset (port_reset)
   );
 
   rdoq_reset_sync u_apb_reset_sync (
-    .clk       (pclk),
-    .reset_n   (presetn),
-    .test_mode (test_mode),
-    .reset     (apb_reset)
+    .clk        (pclk),
+    .reset_n    (presetn),
+    .test_mode  (test_mode),
+    .reset      (apb_reset),
+    .port_reset (apb_port_reset)
   );
 
   // Chains are stitched after placement.
@@ -85,6 +89,7 @@ module rdoq #(
   ) u_coef_in (
     .clk                 (clk),
     .reset               (reset),
+    .port_reset          (port_reset),
     .test_enable         (scan_en),
     .coef_valid          (coef_valid),
     .coef_ready          (coef_ready),
@@ -120,6 +125,7 @@ module rdoq #(
   ) u_table_load (
     .clk                 (clk),
     .reset               (reset),
+    .port_reset          (port_reset),
     .test_enable         (scan_en),
     .bins_valid          (bins_valid),
     .bins_ready          (bins_ready),
@@ -184,6 +190,7 @@ module rdoq #(
   ) u_lvl_out (
     .clk         (clk),
     .reset       (reset),
+    .port_reset  (port_reset),
     .test_enable (scan_en),
     .out_valid   (out_valid),
     .out_seq     (out_seq),
@@ -208,27 +215,28 @@ module rdoq #(
     .LANES      (LANES),
     .SIDE_DEPTH (SIDE_DEPTH)
   ) u_apb_regs (
-    .clk           (clk),
-    .reset         (reset),
-    .test_enable   (scan_en),
-    .desc_error    (desc_error),
-    .table_error   (table_error),
-    .table_current (table_current),
-    .table_loaded  (table_loaded),
-    .input_busy    (input_busy),
-    .output_busy   (output_busy),
-    .units         (units),
-    .tables        (tables),
-    .pclk          (pclk),
-    .apb_reset     (apb_reset),
-    .psel          (apb_psel),
-    .penable       (apb_penable),
-    .pwrite        (apb_pwrite),
-    .paddr         (apb_paddr),
-    .pwdata        (apb_pwdata),
-    .prdata        (apb_prdata),
-    .pready        (apb_pready),
-    .pslverr       (apb_pslverr)
+    .clk            (clk),
+    .reset          (reset),
+    .test_enable    (scan_en),
+    .desc_error     (desc_error),
+    .table_error    (table_error),
+    .table_current  (table_current),
+    .table_loaded   (table_loaded),
+    .input_busy     (input_busy),
+    .output_busy    (output_busy),
+    .units          (units),
+    .tables         (tables),
+    .pclk           (pclk),
+    .apb_reset      (apb_reset),
+    .apb_port_reset (apb_port_reset),
+    .psel           (apb_psel),
+    .penable        (apb_penable),
+    .pwrite         (apb_pwrite),
+    .paddr          (apb_paddr),
+    .pwdata         (apb_pwdata),
+    .prdata         (apb_prdata),
+    .pready         (apb_pready),
+    .pslverr        (apb_pslverr)
   );
 
 endmodule

@@ -19,6 +19,7 @@ module rdoq_apb_regs #(
   // APB SIDE
   input  logic        pclk,
   input  logic        apb_reset,
+  input  logic        apb_port_reset,     // clears the access registers one edge before apb_reset
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -165,10 +166,12 @@ module rdoq_apb_regs #(
   assign reset_visible = ~pwrite & ((word == ID_WORD) | (word == STATUS_WORD));
   assign access_error = ~mapped | (pwrite & read_only) | (core_in_reset & ~reset_visible);
 
+  // The copies clear on the edge after core_in_reset rises, so STATUS masks
+  // them: a read that shows the core reset shows bits 1 to 3 at zero.
   always_comb begin
     case (word)
       ID_WORD:     read_value = ID_VALUE;
-      STATUS_WORD: read_value = {28'd0, status_copy, core_in_reset};
+      STATUS_WORD: read_value = {28'd0, status_copy & ~{3{core_in_reset}}, core_in_reset};
       CONFIG_WORD: read_value = {16'd0, 8'(SIDE_DEPTH), 6'd0, 2'(LANES)};
       ERROR_WORD:  read_value = {30'd0, error_flags};
       UNITS_WORD:  read_value = units_copy;
@@ -177,8 +180,10 @@ module rdoq_apb_regs #(
     endcase
   end
 
+  // The access registers clear from apb_port_reset, so that pready is low
+  // while the APB side is in reset.
   always_ff @(posedge pclk) begin
-    if (apb_reset) begin
+    if (apb_port_reset) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= 32'd0;

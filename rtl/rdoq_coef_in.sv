@@ -5,6 +5,7 @@ module rdoq_coef_in #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                port_reset,         // clears the port skid buffer one edge before reset
   input  logic                test_enable,
 
   // COEFFICIENT PORT
@@ -55,7 +56,7 @@ module rdoq_coef_in #(
     .WIDTH (128)
   ) u_skid (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (port_reset),
     .test_enable (test_enable),
     .in_allow    (1'b1),
     .in_valid    (coef_valid),

@@ -160,8 +160,16 @@ module rdoq_coef_store #(
     end
   end
 
+  // The check is armed once the internal reset has been seen high, since the
+  // flops hold their power-up values until then.
+  logic overflow_armed;
+
+  initial overflow_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      overflow_armed <= 1'b1;
+    end else if (overflow_armed) begin
       skid_overflow: assert (!(skid_valid & load_pending & writeback_valid));
     end
   end

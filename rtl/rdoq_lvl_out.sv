@@ -4,6 +4,7 @@ module rdoq_lvl_out #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 port_reset,         // clears the port skid buffer one edge before reset
   input  logic                 test_enable,
 
   // LANE HEADS
@@ -93,7 +94,7 @@ module rdoq_lvl_out #(
     .WIDTH (169)
   ) u_skid (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (port_reset),
     .test_enable (test_enable),
     .in_allow    (1'b1),
     .in_valid    (pushed),

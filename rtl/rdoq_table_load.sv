@@ -4,6 +4,7 @@ module rdoq_table_load #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             port_reset,         // clears the port skid buffer one edge before reset
   input  logic             test_enable,
 
   // BIN-COST PORT
@@ -131,7 +132,7 @@ module rdoq_table_load #(
     .WIDTH (73)
   ) u_skid (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (port_reset),
     .test_enable (test_enable),
     .in_allow    (allow),
     .in_valid    (bins_valid),
