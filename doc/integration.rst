@@ -198,9 +198,9 @@ released through a synchronizer. The rules are in the interface note, section
      - 16 ``clk`` cycles and 3 ``pclk`` cycles
      - drops every unit in flight (a unit part way out on ``lvl_*`` ends
        without ``lvl_last``), both table banks and pending error events.
-       ``coef_ready``, ``bins_ready`` and ``lvl_valid`` are low from the
-       third ``clk`` edge after ``rst_n`` falls, and the readies rise on the
-       fifth edge after it rises. APB accesses other than reads of ``ID`` and
+       ``coef_ready``, ``bins_ready`` and ``lvl_valid`` fall on the second
+       ``clk`` edge after ``rst_n`` falls, and the readies rise on the fifth
+       edge after it rises. APB accesses other than reads of ``ID`` and
        ``STATUS`` get ``apb_pslverr`` while the APB side sees the reset.
    * - ``presetn``
      - 4 ``pclk`` cycles
@@ -209,7 +209,10 @@ released through a synchronizer. The rules are in the interface note, section
        the reset.
 
 After a core reset the system must send the current slice's table again and
-mark the next unit ``slice_start``.
+mark the next unit ``slice_start``. The same core reset is the recovery from
+a ``DESC`` error on a ``slice_start`` unit, and a ``TABLE`` error needs the
+same table sent again before any later one (interface note, section
+"Bin-cost tables").
 
 Test
 ----

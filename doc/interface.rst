@@ -214,11 +214,32 @@ the input: beat ``k`` of a unit carries the levels of scan positions ``8k`` to
 ``8k + 7``. ``lvl_tag`` holds the unit's tag on every beat, and ``lvl_last``
 and ``lvl_cost`` are valid on the last beat. ``lvl_cost`` is zero on other
 beats. The block sustains one coefficient per lane per cycle on a stream of
-32x32 units (with three lanes, three coefficients a cycle, or about 40% of
-either bus). On a stream that mixes sizes the rate is lower, because the
-units behind a 32x32 unit wait in the lanes until it leaves and each lane
-holds at most 24 units in flight. The testbench's mixed run measures 0.5458
-coefficients per lane per cycle with two lanes.
+32x32 units in slices of at least eight units (with three lanes, three
+coefficients a cycle, or about 40% of either bus). Shorter slices wait for
+their tables, because a slice's table loads only once the bank of the slice
+before the current one has drained.
+
+On a stream that mixes sizes the rate is lower and depends on the order of
+the sizes, because the units behind a 32x32 unit wait in the lanes until it
+leaves. Each lane's side FIFO holds 24 units, from admission until the unit's
+last ring word is read for the output. The rate is given for the stream of
+the testbench's mixed run, with four tables and 438 units in this order
+(HEVC units by size, AVC units by category):
+
+- 16x16, AVC 1, 4x4, 8x8, 4x4, AVC 2, AVC 5, AVC 1, AVC 2, 8x8, 4x4, 4x4,
+  8x8, AVC 5, 8x8, 16x16, 8x8, 8x8, AVC 4, 4x4, AVC 0, 4x4, 4x4, 8x8, AVC 5,
+  32x32, AVC 3, 8x8, 4x4, AVC 4, 8x8, 4x4, AVC 1, AVC 5, 4x4, AVC 3, 4x4,
+  AVC 1, AVC 1, 16x16, 8x8, AVC 3, AVC 1, 4x4, AVC 5, 8x8, 4x4, 4x4, 8x8,
+  8x8, 4x4, with ``slice_start`` on the first and the 26th,
+- twice a 32x32 unit followed by 192 units, of which unit ``k`` (from 0) is
+  AVC ``k mod 5`` where ``k`` is a multiple of 4 and 4x4 otherwise, with
+  ``slice_start`` on the first 32x32 unit,
+- one 16x16 unit with ``slice_start``.
+
+Counted over the coefficients of units 5 to 438, in the cycles from the last
+beat of unit 4 on ``lvl_*`` to the last beat of unit 438, the sign-off
+testbench measures 0.5458 coefficients per lane per cycle with two lanes on
+that stream.
 
 Bin-cost tables
 ---------------
@@ -271,6 +292,16 @@ do not depend on when tables arrive, only on the order of units on
 After a core reset no table is current or loaded, so the system must send the
 current slice's table again and mark the next unit ``slice_start``.
 
+A discarded table shifts the binding. The waiting ``slice_start`` unit takes
+the next good table, which is the next slice's, and every later slice takes
+the table of the slice before it. After a ``TABLE`` error the context model
+must therefore send the same table again, before any later one. A descriptor
+error on a ``slice_start`` unit leaves that slice's table loaded and binds
+the slice's other units to the previous table, and later slices shift in the
+same way. Only the ``ERROR`` flags show either shift, so after a ``DESC``
+error on a ``slice_start`` unit the system must reset the core and then send
+the current slice's table again.
+
 Registers
 ---------
 
@@ -306,7 +337,7 @@ read-only register, and for any access other than a read of ``ID`` or
    * - 0x008
      - ``CONFIG``
      - RO
-     - bits 1:0 number of lanes, bits 15:8 side FIFO depth per lane
+     - bits 1:0 number of lanes, bits 15:8 side FIFO depth per lane (24)
    * - 0x00C
      - ``ERROR``
      - RW1C
@@ -323,10 +354,18 @@ read-only register, and for any access other than a read of ``ID`` or
        in bits 15:0
 
 ``STATUS`` bits 1 to 3, ``UNITS`` and ``TABLES`` are snapshots that the core
-sends to the APB side by a request and acknowledge handshake. A snapshot is
-at most 8 ``clk`` cycles plus 8 ``pclk`` cycles old when read. Error events
-travel with the snapshots and are never lost: the core keeps each event until
-the APB side has acknowledged the snapshot that carries it. ``ERROR`` bits are
+sends to the APB side by a request and acknowledge handshake. A read returns
+counts and status bits that held in the core at most 8 ``clk`` cycles plus 8
+``pclk`` cycles before the ``pclk`` edge that completes it, and no later than
+the edge that answers it. ``UNITS`` counts a unit from the ``clk`` edge of its
+beat with ``lvl_last``. The one exception follows an APB reset (section
+"Resets"). Error events travel with the snapshots and are never lost: the
+core keeps each event until the APB side has acknowledged the snapshot that
+carries it. An event is raised on the ``clk`` edge that takes the beat that
+shows it out of its port's skid buffer: the descriptor for ``DESC``, and for
+``TABLE`` the early ``bins_last`` beat, or beat 63 without it. In an idle
+block that is the edge after the beat is accepted, and later behind other
+traffic. ``ERROR`` bits are
 sticky, and a bit that is set by an event and written with 1 in the same
 ``pclk`` cycle stays set. No register changes how a unit is processed.
 
@@ -340,6 +379,12 @@ register is reset synchronously, and each domain's internal reset is ORed into
 the enable of every clock gate, so that gated registers see clock edges during
 reset. With ``test_mode`` high, ``rst_n`` and ``presetn`` drive the internal
 resets directly.
+
+Below, edge N after an event is the Nth rising edge of the named clock after
+it. A register that changes on edge N shows its new value from edge N + 1 on,
+so a handshake port that falls on edge N takes no transfer on edge N + 1 or
+later. Where a reset rises or falls close to an edge, the synchronizer can add
+one edge to each figure.
 
 .. list-table::
    :header-rows: 1
@@ -358,31 +403,37 @@ resets directly.
 A core reset drops the units in flight, including one that is part way out on
 ``lvl_*``: that unit ends without ``lvl_last``, and the entropy coder must drop
 it. It also drops a table that is part way in, so ``TABLES`` does not count
-it. ``coef_ready``, ``bins_ready`` and ``lvl_valid`` are low from the third
-rising ``clk`` edge after ``rst_n`` falls. A transfer on ``coef_*`` or
-``bins_*`` on the first or second edge is dropped with the rest, and no
-transfer is taken after that until the readies rise again, on the fifth edge
-after ``rst_n`` rises. A descriptor may be accepted in the first cycle in which
-``coef_ready`` is high again.
+it. The core's internal reset rises on the second ``clk`` edge after
+``rst_n`` falls and falls on the fourth edge after ``rst_n`` rises.
+``coef_ready``, ``bins_ready`` and ``lvl_valid`` fall on the second ``clk``
+edge after ``rst_n`` falls, so a transfer on ``coef_*`` or ``bins_*`` on the
+first or second edge is dropped with the rest. The readies rise on the fifth
+edge after ``rst_n`` rises, so the first descriptor can be taken on the sixth.
 
-The APB side sees the core reset (``STATUS.CORE_RESET``) from the second
-``pclk`` edge after the core's internal reset rises, which is the second
-``clk`` edge after ``rst_n`` falls, to the second ``pclk`` edge after the
-internal reset falls, the fourth ``clk`` edge after ``rst_n`` rises. In that
-time ``UNITS``, ``TABLES`` and ``STATUS`` bits 1 to 3 are held at zero, and
-every access other than a read of ``ID`` or ``STATUS`` that is answered then
-gets ``apb_pslverr``. Afterwards they read zero until the first snapshot taken
-after the reset, and never show a count from before it. ``ERROR`` keeps the
+An APB access answered on the third ``pclk`` edge after the core's internal
+reset rises, or later, sees the core reset (``STATUS.CORE_RESET``), and one
+answered on the second or earlier does not. The same holds after the
+internal reset falls. While the core reset is seen, ``STATUS`` bits 1 to 3
+read zero, and every access other than a read of ``ID`` or ``STATUS`` gets
+``apb_pslverr``. Afterwards ``UNITS``, ``TABLES`` and ``STATUS`` bits 1 to 3
+read zero until the first snapshot taken after the reset, and never show a
+count from before it. ``ERROR`` keeps the
 flags that it holds, but events that the APB side has not yet taken are
 lost.
 
 An APB reset alone leaves the core running. Events that the core raises
 meanwhile are kept in the core and reach ``ERROR`` after the APB reset ends.
-``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls
-until four edges after it rises. An access that is under way then is answered
-on the fifth edge after ``presetn`` rises and completes normally.
+``apb_pready`` falls on the second ``pclk`` edge after ``presetn`` falls, and
+an access that is under way then is answered on the fifth edge after
+``presetn`` rises and completes normally. The snapshot that was in flight when
+``presetn`` fell is taken once the APB side leaves reset, so reads answered
+up to the eighth ``pclk`` edge after ``presetn`` rises may return counts and
+status bits from before the APB reset, with ``clk`` and ``pclk`` at their
+rates in section "Ports". Reads answered from the ninth edge on meet the age bound of section
+"Registers".
 
-Both resets may be asserted together or in any order. The minimum lengths
+Both resets may be asserted together or in any order, and either may be
+asserted again in any cycle after it rises. The minimum lengths
 cover the synchronizer and alignment stages, the clock-gate latch and one more
 edge in each domain. ``rst_n`` must also last 3 ``pclk`` cycles so that the
 APB side sees the core reset and clears its snapshot of the counters.

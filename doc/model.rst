@@ -202,5 +202,6 @@ behind a large one (run record "Mixed-stream throughput").
 
 We keep ``D = 24``. It is the smallest depth at which the peak workload stays
 at 0.99 or more and both mixed streams reach 90% of their figure at
-``D = 48``. With two lanes the same rule gives 48. The testbench measures
+``D = 48``. With two lanes the same rule gives 48, and we keep 24 for both
+lane counts (``CONFIG`` reads 24 with either). The testbench measures
 the mixed rate on the mixed run as ``mixed_throughput``.

@@ -376,8 +376,10 @@ Units, rings and order
 
 Each lane's coefficient store is one ring of 256 words, one group per word,
 shared by both slots. Units enter it and leave it in arrival order. The side
-FIFO keeps one entry per unit in flight (descriptor, bank, sequence number,
-slot, and the cost after the forward pass). The input admits a unit to a lane
+FIFO keeps one entry per unit from its admission until its last ring word is
+read for the output (descriptor, bank, sequence number, slot, and the cost
+after the forward pass), so units that are still leaving on ``lvl_*`` hold
+none. The input admits a unit to a lane
 only when that lane has ring space for the whole unit and a free side entry,
 and among those lanes picks the one with the least queued forward work, the
 lowest lane on a tie. Inside the lane the unit goes to the slot with less
@@ -445,7 +447,11 @@ asynchronous assertion and synchronous release, then two plain flip-flops, so
 that the internal reset is asserted and released on clock edges. Without the
 two extra flops an assertion close to a clock edge would reach the port
 registers and clock-gate enables inside their setup windows. Each domain's
-internal reset is ORed into every clock gate's enable.
+internal reset is ORed into every clock gate's enable. The handshake
+registers at the ports (the skid buffers on ``coef_*``, ``bins_*`` and
+``lvl_*``, and the APB response registers) are cleared from the first plain
+flop as well, one edge ahead of the logic behind them, and are released with
+it, so that no port takes a transfer while that logic is in reset.
 
 ``test_mode`` bypasses both synchronizers. ``scan_en`` selects shift and
 enables every clock gate through its test input. Twelve chains are stitched

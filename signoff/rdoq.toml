@@ -71,7 +71,7 @@ reason = "test_mode bypasses the reset synchronizers, and the tester drives both
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.request", "u_apb_regs.acknowledge"]
-reason = "level request and acknowledge of the four-phase snapshot handshake, each through a two-flop rdoq_sync"
+reason = "request and acknowledge of the two-phase snapshot handshake, levels that toggle once per snapshot, each through a two-flop rdoq_sync"
 
 [[crossing]]
 scheme = "synchroniser"
