@@ -12,7 +12,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 export BUMP_MAP = $(OUT)/bumps.csv
 
 .PHONY: all synth floorplan bumps bump-picture pdn ir-floorplan place scan detail-place cts scan-hold global-route route-repair detail-route route-vt eco eco2 eco3 eco-vt eco2-vt eco3-vt final
-.PHONY: congestion image image-routed worst-paths regrid
+.PHONY: congestion image image-routed worst-paths macro-paths regrid
 .PHONY: signoff check-floorplan check-floorplan-fails early function ci clean
 
 all: detail-place
@@ -225,6 +225,16 @@ worst-paths: $(OUT)/final.odb $(OUT)/final.spef scripts/worst_paths.tcl scripts/
 		MODE=$$mode COUNT=10 REPORT=$(OUT)/worst_$$mode.json $(OPENROAD) scripts/worst_paths.tcl > $(OUT)/worst_$$mode.log 2>&1 || exit 1; \
 		python3 scripts/worst_paths.py $(OUT)/worst_$$mode.json $$mode > $(OUT)/worst_$$mode.txt || exit 1; \
 	done
+
+# MACRO PATHS
+# The worst setup and hold path into and out of the macros in each mode and corner. The macros have only a typical
+# view, so these slacks are estimates.
+macro-paths: $(OUT)/final.odb $(OUT)/final.spef scripts/macro_paths.tcl
+	for mode in func shift; do for corner in SS TT FF; do \
+		MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/macro_paths.tcl > $(OUT)/macro_paths_$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(OUT)/macro_paths_$${mode}_$$corner.log; exit 1; }; \
+		grep "macro: slack" $(OUT)/macro_paths_$${mode}_$$corner.log; \
+	done; done
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks, each also on an input that it must
