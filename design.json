@@ -65,9 +65,9 @@
       "+test=descerr",
       "+test=edge",
       "+test=wrap",
-      "+test=reset_core +verilator+rand+reset+2",
-      "+test=reset_apb",
-      "+test=reset_min +verilator+rand+reset+2",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_apb +then=reset_ports",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+3",
       "+test=slices"
     ]
   },

@@ -15,10 +15,13 @@ full-scale coefficients and near ties of the trellis, ``wrap`` wraps every
 ring twice, ``apb`` exercises every register and error response, and
 ``reset_core``, ``reset_apb`` and ``reset_min`` apply both resets in traffic,
 at their minimum lengths and across a snapshot transfer (section "Reset
-runs"). Every run checks each
+runs"). ``reset_apb`` then goes on with the ``reset_ports`` cases, which
+judge the handshake ports and ``STATUS`` at every edge of a reset (section
+"Port handshakes in reset"). Every run checks each
 level beat, tag, ``lvl_last`` and cost, the hold of ``lvl_*`` under
-back-pressure, and the error flags and counters over APB. All twelve take
-about 2 s of simulation in Verilator.
+back-pressure, and the error flags and counters over APB. The sign-off bench
+check gives ``rtl_simulation_s`` as 6.3 s for all twelve in Verilator,
+against a budget of 40 s.
 
 Reset runs
 ----------
@@ -40,17 +43,28 @@ case is run.
        release, and again at its minimum length
      - ``reset_apb``
    * - both resets together at their minimum lengths from a random start
-     - ``reset_min`` (``+verilator+rand+reset+2``)
+     - ``reset_min`` (``+verilator+rand+reset+2``, ``+verilator+seed+3``)
    * - core reset alone at its minimum length from a random start, the APB
        domain left unreset and unread until its own reset, alone and at its
        minimum length, in mid-traffic
-     - ``reset_core`` (``+verilator+rand+reset+2``)
+     - ``reset_core`` (``+verilator+rand+reset+2``, ``+verilator+seed+5``)
    * - core, APB and both resets at their minimum lengths, at swept offsets
        after the first table of each segment
      - ``reset_min``, 96 resets
    * - core, APB and both resets at their minimum lengths in each ``clk``
        cycle of one snapshot transfer
      - ``reset_min``, 84 resets
+   * - core reset with beat 0 of a unit and of a table held on ``coef_*``
+       and ``bins_*``, with the block idle, with a unit leaving on ``lvl_*``,
+       and released and asserted again between ``clk`` edges 3 and 4
+     - ``reset_apb`` then ``reset_ports``, 6 of each
+   * - APB reset of minimum length with an ID read set up in its first
+       ``pclk`` cycle
+     - ``reset_apb`` then ``reset_ports``, 6 resets
+   * - core reset with a table current and a unit in flight, with one
+       ``STATUS`` read answered on ``pclk`` edge 2, 3 or 4 after ``rst_n``
+       falls
+     - ``reset_apb`` then ``reset_ports``, 6 resets
 
 Once both domains run, the snapshot transfer takes exactly three ``pclk``
 cycles. The last sweep restarts it in a known phase before each reset, by
@@ -68,6 +82,123 @@ were added to the existing reset runs instead of as runs of their own. Not
 covered: a start from a random state with the APB reset alone, and the
 transfer's three-cycle rhythm itself, which the sweep takes from the RTL and
 does not observe at the ports.
+
+Port handshakes in reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reset_ports`` cases check the rule that no port takes a transfer while
+the logic behind it is in reset (Cefalonia-RDOQ interface, section
+"Resets"). Edges are counted as in that section, and the bench judges each
+value at the edge that samples it, so a port that falls on edge 2 is judged
+low from edge 3. In these cases the bench checks the following at every
+edge.
+
+- ``coef_ready``, ``bins_ready`` and ``lvl_valid`` are low from the third
+  ``clk`` edge after ``rst_n`` falls to the fifth after it rises, and
+  ``coef_ready`` and ``bins_ready`` are high at the sixth. A reset that is
+  asserted again before then extends the window.
+- ``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls
+  to the fifth after it rises.
+- An ID read set up in the first ``pclk`` cycle of an APB reset is answered
+  on the fifth edge after ``presetn`` rises (``apb_pready`` loaded then), with
+  the ID and without ``apb_pslverr``.
+- Every ``STATUS`` read that shows ``CORE_RESET`` shows bits 1 to 3 clear.
+  With ``rst_n`` falling 150 ps after a ``pclk`` edge and ``STATUS`` at 0xa
+  before, a read answered on edge 2 returns 0xa and one answered on edge 3
+  or 4 returns 0x1.
+
+Each core reset holds ``coef_valid`` and ``bins_valid`` high with beat 0 of
+the next segment, a descriptor and word 0 of a table, from the first falling
+``clk`` edge after ``rst_n`` falls, so a ready that is high in the window is a
+transfer. The cases come in six rounds of five, with ``rst_n`` at random
+phases in either half of a ``clk`` cycle:
+
+- the block idle with both readies high,
+- a 32x32 unit leaving on ``lvl_*`` with ``lvl_ready`` high, after 80 cycles
+  of ``lvl_ready`` low so that its beats leave on every cycle,
+- ``rst_n`` released and asserted again between ``clk`` edges 3 and 4 after
+  the release,
+- an APB reset of minimum length with the ID read,
+- a core reset with a unit held in flight by ``lvl_ready`` and one
+  ``STATUS`` read, 150 ps after a ``pclk`` edge in the first three rounds and
+  at a random phase in the others.
+
+A run fails when no idle or leaving case had its handshake live at the fall,
+or when no ``STATUS`` read showed ``CORE_RESET``. The other runs keep the
+older check, which judges the ports from the fourth ``clk`` edge after
+``rst_n`` falls.
+
+The sign-off check allows no more runs, so ``reset_ports`` follows
+``reset_apb`` in one run (``+test=reset_apb +then=reset_ports``). It starts
+once ``reset_apb`` has passed its final checks, with both resets and its
+own folder of cases, and ends with final checks of its own. ``reset_apb``
+itself runs as before. ``+test=reset_ports`` runs the cases alone.
+
+The assertion ``skid_overflow`` in ``rdoq_coef_store`` judges nothing until
+the internal reset has been seen high. The random-start runs take a seed each
+(``+verilator+seed+5`` for ``reset_core`` and ``+verilator+seed+3`` for
+``reset_min``), which comes after the ``+verilator+seed+1`` that the sign-off
+check puts first and overrides it.
+
+We built the bench as the sign-off check does (``--x-initial unique``,
+``--x-assign unique``) on the RTL before and after ``b99a126``, and on four
+copies of ``b99a126`` with one of its repairs undone each. Every run below was
+started with ``+verilator+seed+1`` first, as in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 25 25
+
+   * - RTL
+     - ``reset_apb`` then ``reset_ports``
+     - ``reset_core``, seed 5
+     - ``reset_min``, seed 3
+   * - ``b99a126``
+     - pass
+     - pass
+     - pass
+   * - ``09abef7``
+     - fail, first at the start case (``coef_ready 1 bins_ready 1 ...
+       sampled by clk edge 3 after rst_n fell``)
+     - stops at 1 ns on ``skid_overflow``
+     - stops at 1 ns on ``skid_overflow``
+   * - ``b99a126``, port skid buffers cleared by the internal reset
+     - fail, as ``09abef7``
+     - pass
+     - pass
+   * - ``b99a126``, ``apb_pready`` cleared by the APB internal reset
+     - fail (``ID read case: apb_pready 1 ... sampled by pclk edge 3 after
+       presetn fell``)
+     - pass
+     - pass
+   * - ``b99a126``, ``STATUS`` without the mask
+     - fail (``STATUS 0000000b shows CORE_RESET with bits 1 to 3 set``)
+     - pass
+     - pass
+   * - ``b99a126``, ``skid_overflow`` checked whenever the internal reset
+       is low
+     - pass
+     - stops at 1 ns on ``skid_overflow``
+     - stops at 1 ns on ``skid_overflow``
+
+``signoff run --only design,bench`` on a copy of this bench with the RTL of
+``09abef7`` failed these three runs and passed the other nine.
+
+With ``+max_errors=1000`` the ``reset_ports`` cases on ``09abef7`` missed 47
+checks. Every idle, leaving, pulse, ID read and ``STATUS`` read case of the
+six rounds failed, and so did the reset that starts the cases. The
+``STATUS`` read answered on edge 3 returned 0xb, and three reads at random
+phases also showed 0xb.
+
+On ``09abef7`` with ``+verilator+rand+reset+2``, seeds 3, 5, 8 and 12 stopped
+``reset_core``, ``reset_apb`` and ``mixed`` at 1 ns, while seeds 1, 2 and 4
+passed. ``reset_min`` stopped at seeds 3, 5 and 8 of seeds 1 to 8. On
+``b99a126`` the same four runs pass at seeds 3, 5, 8 and 12.
+
+The sign-off bench builds two lanes only, and the bench may not override
+parameters. On a copy of the RTL with ``LANES`` set to 3, ``reset_apb`` then
+``reset_ports`` passes on ``b99a126`` and fails on ``09abef7`` at the same
+first check, with 48 misses under ``+max_errors=1000``.
 
 Mutant survivors
 ----------------
@@ -196,8 +327,9 @@ the table's lowest figure as written (0.5458) and its highest with the mutant
      - as written
      - mutant 107
    * - RTL, own build, random starts (``+verilator+rand+reset+2``,
-       ``+verilator+seed+1`` to ``4``)
-     - 0.5458 (seed 3 stopped on ``skid_overflow``, see "Weaknesses")
+       ``+verilator+seed+1`` to ``5`` as written at ``b99a126``, ``1`` to
+       ``4`` with the mutant before it)
+     - 0.5458 or 0.5464
      - 0.5210 to 0.5220
    * - sign-off mutant netlist, zeros (run at ``ee8c64e``)
      - 0.5512
@@ -236,7 +368,8 @@ edge of its clock, and we check that for the rate unit's slot registers.
 significance word and cost pair, and their copies) and stops the run with
 ``$fatal`` when any bit changes in a time step without a rising ``free_clk``
 edge. ``make bench-clocking`` builds the bench with it on the RTL and runs
-the twelve runs of ``design.json`` with ``+verilator+seed+1``.
+the twelve runs of ``design.json`` with ``+verilator+seed+1``, which a run's
+own seed overrides.
 ``make bench-clocking-fails`` builds it on a copy of the RTL with mutant 12
 (``tests/proofs/mutant_copy.py``, through a parameter down to the one gate)
 and requires every run to stop on the check in lane 1.
@@ -277,8 +410,9 @@ stopped run printed a line such as this one (from ``workload``)::
 
 On the RTL as written, ``workload``, ``mixed``, ``reset_core``, ``reset_min``
 and ``tables`` also passed with ``+verilator+rand+reset+1`` and ``+2`` for
-``+verilator+seed+1`` to ``4``, except seed 3 from random starts, which stops
-on ``skid_overflow`` as listed under "Weaknesses". The check costs little.
+``+verilator+seed+1`` to ``4``, except seed 3 from random starts, which
+stopped on ``skid_overflow`` while that assertion still judged the random
+state before the first reset. The check costs little.
 The best of six runs took 0.229 s of CPU time against 0.236 s without it for
 ``workload``, 1.122 s against 1.086 s for ``reset_min`` (3.3 %) and 0.287 s
 against 0.294 s for ``wrap``, on a shared machine.
@@ -510,12 +644,9 @@ Weaknesses
 - The mutant 12 proofs take one fact from the RTL without proof: the lane
   offers a slot no group before it assigns the slot a unit. They cover
   functional mode only.
-- The assertion ``skid_overflow`` in ``rdoq_coef_store`` is checked whenever
-  the internal reset is low, including the first ``clk`` edges from a random
-  start, before ``rst_n`` has reached it. Our own build of the bench on the
-  RTL failed on it at 1 ns in ``reset_min`` with ``+verilator+rand+reset+2``
-  for ``+verilator+seed+3``, ``5``, ``8`` and ``12`` of seeds 1 to 12, and in
-  ``mixed`` for seed 3. Sign-off runs seed 1, which passes.
+- The port and ``STATUS`` checks of section "Port handshakes in reset" run
+  only in the ``reset_ports`` cases. The sign-off bench runs two random
+  starts, one seed each for ``reset_core`` and ``reset_min``.
 
 Gate-level runs of our own
 --------------------------

@@ -338,14 +338,17 @@ def run_wrap(rng):
     return [seg]
 
 
-def small_segment(rng, units):
+def small_segment(rng, units, lead_size=None):
     seg = Segment()
     seg.table(random_table(rng))
+    if lead_size is not None:
+        seg.unit(rng=rng, size=lead_size, qp=rng.randint(22, 38), lam=rng.randint(0, 500), slice_start=1)
     for index in range(units):
         standard, shape = random_shape(rng)
         if shape[0] >= 1:
             shape = (0, shape[1], 0) if standard == HEVC else AVC_SHAPES[index % 5]
-        seg.shaped_unit(rng, shape, standard, slice_start=int(index == 0), qp=rng.randint(18, 45))
+        first = index == 0 and lead_size is None
+        seg.shaped_unit(rng, shape, standard, slice_start=int(first), qp=rng.randint(18, 45))
     return seg
 
 
@@ -373,6 +376,12 @@ def run_reset_apb(rng):
 
 def run_reset_min(rng):
     return [small_segment(rng, 4) for _ in range(24)]
+
+
+# A 32x32 unit leads each segment, so that a core reset can meet a unit part
+# way out on lvl_* or held in flight.
+def run_reset_ports(rng):
+    return [small_segment(rng, 3, lead_size=3) for _ in range(4)]
 
 
 def run_slices(rng):
@@ -403,6 +412,7 @@ RUNS = {
     "reset_apb": run_reset_apb,
     "reset_min": run_reset_min,
     "slices": run_slices,
+    "reset_ports": run_reset_ports,
 }
 
 

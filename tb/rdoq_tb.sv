@@ -34,6 +34,7 @@ module rdoq_tb;
   localparam int RESET_CORE = 1;
   localparam int RESET_APB = 2;
   localparam int RESET_MIN = 3;
+  localparam int RESET_PORTS = 4;
 
   localparam int KIND_CORE = 0;
   localparam int KIND_APB = 1;
@@ -122,6 +123,8 @@ module rdoq_tb;
   // RUN SETTINGS
   logic [31:0] bench_started;
   string test_name;
+  string then_name;
+  string case_name;
   string case_dir;
   int unsigned seed;
   real clk_period;
@@ -246,6 +249,31 @@ module rdoq_tb;
   bit apb_hold;
   bit apb_busy;
 
+  // PORT CHECK STATE
+  bit port_checks;
+  string port_case;
+  bit port_offer;
+  logic [127:0] offer_coef;
+  logic [67:0] offer_bins;
+  longint core_rise_cycle;
+  longint apb_rise_cycle;
+  bit reset_window [2];
+  int reset_windows [2];
+  bit lvl_hold_low;
+  bit probe_pending;
+  bit probe_done;
+  longint probe_cycle;
+  logic [11:0] probe_address;
+  logic [31:0] probe_data;
+  logic probe_error;
+  longint probe_answer;
+  longint apb_answer_cycle;
+  bit first_part_checked;
+  int readies_risen;
+  int idle_hazards;
+  int leaving_hazards;
+  int status_reset_reads;
+
   // ERROR EVENTS
   bit any_event [2];
   real first_event_time [2];
@@ -277,7 +305,7 @@ module rdoq_tb;
   function automatic void fail(string message);
     if (!failed) begin
       failed = 1;
-      $display("BENCH FAIL: %s [%s, %0.3f ns]", message, test_name, $realtime);
+      $display("BENCH FAIL: %s [%s, %0.3f ns]", message, case_name, $realtime);
     end
     $finish;
   endfunction
@@ -349,6 +377,7 @@ module rdoq_tb;
     measure_lane = 0;
     measure_mixed = 0;
     quiet_segments = 0;
+    port_checks = 0;
     case (test_name)
       "workload": begin
         coef_gap_pct = 0;
@@ -387,6 +416,10 @@ module rdoq_tb;
         bins_gap_pct = 0;
         lvl_mode = LVL_SLICES;
         bins_mode = BINS_ALTERNATE;
+      end
+      "reset_ports": begin
+        configure_ports();
+        reset_mode = RESET_PORTS;
       end
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
@@ -450,7 +483,7 @@ module rdoq_tb;
   // SEGMENT LOADING
   function automatic void load_segment(int index);
     string base;
-    base = $sformatf("%s/%s/seg%0d", case_dir, test_name, index);
+    base = $sformatf("%s/%s/seg%0d", case_dir, case_name, index);
     if (!file_exists({base, ".meta.hex"}) || !file_exists({base, ".coef.hex"}) ||
         !file_exists({base, ".bins.hex"}) || !file_exists({base, ".expect.hex"}))
       fail($sformatf("missing case files %s.*.hex", base));
@@ -774,6 +807,16 @@ module rdoq_tb;
     real at;
 
     at = $realtime + clk_period / 2.0;
+    if (!streams_active && port_offer) begin
+      coef_valid = 1;
+      coef_data = offer_coef;
+      bins_valid = 1;
+      bins_data = offer_bins[63:0];
+      bins_last = offer_bins[64];
+      coef_pending = 0;
+      bins_pending = 0;
+      return;
+    end
     if (!streams_active) begin
       coef_valid = 0;
       coef_data = random_wide(RNG_COEF);
@@ -858,6 +901,10 @@ module rdoq_tb;
   endfunction
 
   function automatic void drive_lvl_ready();
+    if (lvl_hold_low) begin
+      lvl_ready = 0;
+      return;
+    end
     if (lvl_mode != LVL_HIGH && (lvl_mode != LVL_HOLD || hold_released) && tail_hold()) begin
       lvl_ready = 0;
       return;
@@ -992,6 +1039,8 @@ module rdoq_tb;
     if (clk_judged)
       check_lvl();
     drive_streams();
+    if (port_checks)
+      check_core_ports();
     if (streams_active && !segment_done()) begin
       idle_cycles++;
       if (idle_cycles > 30000)
@@ -1171,6 +1220,11 @@ module rdoq_tb;
           report_error($sformatf("%s: STATUS %h has reserved bits set", what, rdata));
         if (quiet && rdata[0])
           report_error($sformatf("%s: STATUS.CORE_RESET set with the core out of reset", what));
+        if (port_checks && rdata[0]) begin
+          status_reset_reads++;
+          if (rdata[3:1] != 3'd0)
+            report_error($sformatf("%s: STATUS %h shows CORE_RESET with bits 1 to 3 set", what, rdata));
+        end
         if (deep_reset && !rdata[0])
           report_error($sformatf("%s: STATUS %h, CORE_RESET clear %0.1f ns into a core reset", what, rdata, setup_time - core_fall_time));
         if (quiet && rdata[1] && (slice_time < 0.0 || slice_time > done_time))
@@ -1270,6 +1324,7 @@ module rdoq_tb;
     end
     rdata = apb_prdata;
     error = apb_pslverr;
+    apb_answer_cycle = pclk_cycle;
     done_time = $realtime + pclk_period / 2.0;
     if (timed && presetn && apb_fall_time < setup_time && wait_cycles > allowed)
       report_error($sformatf("APB access to 0x%03h (write %b): apb_pready after %0d access cycles, at most %0d allowed",
@@ -1463,7 +1518,12 @@ module rdoq_tb;
     idle_left = 0;
 
     forever begin
-      if (!presetn) begin
+      if (probe_pending) begin
+        if (pclk_cycle >= probe_cycle)
+          run_probe();
+        else
+          apb_idle_cycle();
+      end else if (!presetn) begin
         // an access phase under way when presetn rises
         if (apb_span_request && planned_apb_release - $realtime <= 1.5 * pclk_period) begin
           apb_span_request = 0;
@@ -1487,7 +1547,12 @@ module rdoq_tb;
         apb_idle_cycle();
       end else if (traffic_done) begin
         apb_final_checks();
-        finish_run();
+        if (then_name != "" && !first_part_checked) begin
+          first_part_checked = 1;
+          traffic_done = 0;
+        end else begin
+          finish_run();
+        end
       end else if (idle_left > 0 || apb_hold) begin
         if (idle_left > 0)
           idle_left--;
@@ -1550,6 +1615,8 @@ module rdoq_tb;
       report_throughput();
     $display("summary: %0d level beats and %0d units checked, %0d core and %0d APB resets, %0d APB accesses (%0d with pslverr in a core reset), %0d error events seen in ERROR",
              beats_checked, units_checked, core_resets, apb_resets, apb_accesses, apb_errors_in_reset, events_confirmed);
+    if (port_checks)
+      report_ports();
     if (error_count > 0)
       fail($sformatf("%0d check(s) failed", error_count));
     if (!failed)
@@ -1851,6 +1918,299 @@ module rdoq_tb;
     end
   endtask
 
+  // PORT HANDSHAKES IN RESET
+  // Each core reset of the reset_ports cases holds beat 0 of the next segment
+  // on coef_* and bins_*, and the ports are judged at every edge of each
+  // reset. A STATUS or ID read is placed at a chosen pclk edge of a reset.
+  localparam int PORT_ROUNDS = 6;
+  localparam real STATUS_FALL_NS = 0.15;
+  localparam int STATUS_ANSWER_EDGES [3] = '{3, 2, 4};
+  localparam int DOMAIN_CORE = 0;
+  localparam int DOMAIN_APB = 1;
+
+  function automatic void configure_ports();
+    port_case = "start";
+    coef_gap_pct = 0;
+    bins_gap_pct = 0;
+    table_pause_max = 0;
+    lvl_mode = LVL_HIGH;
+    bins_mode = BINS_EARLY;
+    quiet_segments = 1;
+    port_checks = 1;
+  endfunction
+
+  function automatic void open_cases();
+    if (!file_exists({case_dir, "/", case_name, "/segcount.hex"}))
+      fail($sformatf("missing %s/%s/segcount.hex", case_dir, case_name));
+    count_mem[0] = 32'hFFFFFFFF;
+    $readmemh({case_dir, "/", case_name, "/segcount.hex"}, count_mem);
+    segment_count = int'(count_mem[0]);
+    if (segment_count < 1 || segment_count > SEGMENT_LIMIT)
+      fail($sformatf("segcount.hex gives %0d segments", segment_count));
+    load_segment(0);
+  endfunction
+
+  function automatic void peek_offer(int index);
+    string base;
+    int fd;
+    int found;
+    base = $sformatf("%s/%s/seg%0d", case_dir, case_name, index);
+    found = 0;
+    fd = $fopen({base, ".coef.hex"}, "r");
+    if (fd != 0) begin
+      found += $fscanf(fd, "%h", offer_coef);
+      $fclose(fd);
+    end
+    fd = $fopen({base, ".bins.hex"}, "r");
+    if (fd != 0) begin
+      found += $fscanf(fd, "%h", offer_bins);
+      $fclose(fd);
+    end
+    if (found != 2)
+      fail($sformatf("cannot read the first beats of %s", base));
+  endfunction
+
+  always @(negedge rst_n)
+    if (bench_started == STARTED && port_checks) begin
+      peek_offer(next_segment);
+      port_offer = 1;
+    end
+
+  always @(posedge rst_n)
+    if (bench_started == STARTED)
+      core_rise_cycle = clk_cycle;
+
+  always @(posedge presetn)
+    if (bench_started == STARTED)
+      apb_rise_cycle = pclk_cycle;
+
+  // Edge numbers count the rising edges after the reset input changed, and
+  // name the edge that samples the values seen now. The window of a domain
+  // runs from edge 3 after its reset falls to edge 5 after it rises, and
+  // this returns 1 at edge 6.
+  function automatic bit window_step(int domain, logic reset_n, longint fall_edge, longint rise_edge);
+    if (!reset_n && fall_edge >= 3 && !reset_window[domain]) begin
+      reset_window[domain] = 1;
+      reset_windows[domain]++;
+    end
+    if (reset_n && reset_window[domain] && rise_edge >= 6) begin
+      reset_window[domain] = 0;
+      return rise_edge == 6;
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_core_ports();
+    longint fall_edge;
+    longint rise_edge;
+    fall_edge = clk_cycle - core_fall_cycle + 1;
+    rise_edge = clk_cycle - core_rise_cycle + 1;
+    if (window_step(DOMAIN_CORE, rst_n, fall_edge, rise_edge)) begin
+      readies_risen++;
+      if (coef_ready !== 1'b1 || bins_ready !== 1'b1)
+        report_error($sformatf("%s case: coef_ready %b bins_ready %b sampled by clk edge 6 after rst_n rose, expected both high",
+                               port_case, coef_ready, bins_ready));
+    end
+    if (reset_window[DOMAIN_CORE] && {coef_ready, bins_ready, lvl_valid} !== 3'b000)
+      report_error($sformatf("%s case: coef_ready %b bins_ready %b lvl_valid %b (coef_valid %b bins_valid %b lvl_ready %b) sampled by clk edge %0d after rst_n %s, in the core reset",
+                             port_case, coef_ready, bins_ready, lvl_valid, coef_valid, bins_valid, lvl_ready,
+                             rst_n ? rise_edge : fall_edge, rst_n ? "rose" : "fell"));
+  endfunction
+
+  function automatic void check_apb_port();
+    longint fall_edge;
+    longint rise_edge;
+    fall_edge = pclk_cycle - apb_fall_cycle + 1;
+    rise_edge = pclk_cycle - apb_rise_cycle + 1;
+    void'(window_step(DOMAIN_APB, presetn, fall_edge, rise_edge));
+    if (reset_window[DOMAIN_APB] && apb_pready !== 1'b0)
+      report_error($sformatf("%s case: apb_pready %b (psel %b penable %b) sampled by pclk edge %0d after presetn %s, in the APB reset",
+                             port_case, apb_pready, apb_psel, apb_penable, presetn ? rise_edge : fall_edge, presetn ? "rose" : "fell"));
+  endfunction
+
+  always @(negedge pclk)
+    if (bench_started == STARTED && !failed && port_checks)
+      check_apb_port();
+
+  task automatic run_probe();
+    probe_pending = 0;
+    apb_read(probe_address, probe_data, probe_error);
+    probe_answer = apb_answer_cycle;
+    probe_done = 1;
+  endtask
+
+  // The APB master sets up the read at the falling edge after pclk edge
+  // FIRST_EDGE, so the read is answered on the edge after that.
+  function automatic void request_probe(logic [11:0] address, longint first_edge);
+    probe_address = address;
+    probe_cycle = first_edge;
+    probe_done = 0;
+    probe_pending = 1;
+  endfunction
+
+  task automatic quiet_apb();
+    apb_hold = 1;
+    while (apb_busy)
+      @(posedge clk);
+  endtask
+
+  // Either half of a cycle, away from both edges
+  function automatic real cycle_fraction();
+    real fraction;
+    fraction = 0.05 + 0.4 * real'(random_range(RNG_CTRL, 0, 1000)) / 1000.0;
+    return random_range(RNG_CTRL, 0, 1) == 1 ? fraction + 0.5 : fraction;
+  endfunction
+
+  task automatic clk_phase();
+    @(posedge clk);
+    #(clk_period * cycle_fraction());
+  endtask
+
+  // rst_n low for at least LOW_NS, released at a random clk phase
+  task automatic core_pulse(real low_ns, int next);
+    next_segment = next;
+    planned_core_release = $realtime + low_ns + clk_period;
+    rst_n = 0;
+    #(low_ns);
+    clk_phase();
+    rst_n = 1;
+  endtask
+
+  task automatic port_idle_reset(int next);
+    wait_segment_done();
+    port_case = "idle";
+    wait_clk(random_range(RNG_CTRL, 2, 20));
+    clk_phase();
+    if (coef_ready === 1'b1 && bins_ready === 1'b1)
+      idle_hazards++;
+    core_pulse(core_minimum() + real'(random_range(RNG_CTRL, 0, 8)) * clk_period, next);
+  endtask
+
+  // Level beats are held back for 80 cycles first, so that they leave on
+  // every cycle through the first edges of the reset.
+  task automatic port_leaving_reset(int next);
+    wait_beats(out_ptr + random_range(RNG_CTRL, 4, 60));
+    port_case = "leaving";
+    lvl_hold_low = 1;
+    wait_clk(80);
+    lvl_hold_low = 0;
+    clk_phase();
+    if (lvl_valid === 1'b1 && lvl_ready === 1'b1)
+      leaving_hazards++;
+    core_pulse(core_minimum(), next);
+  endtask
+
+  // rst_n rises and falls again between clk edges 3 and 4 after its rise
+  task automatic port_pulse_reset(int next);
+    wait_beats(out_ptr + random_range(RNG_CTRL, 1, 60));
+    port_case = "pulse";
+    clk_phase();
+    core_pulse(core_minimum(), next);
+    wait_clk(3);
+    #(clk_period * cycle_fraction());
+    port_case = "pulse, second fall";
+    core_pulse(core_minimum(), next);
+  endtask
+
+  // An ID read has its setup phase in pclk cycle 1 of an APB reset of
+  // minimum length, and must be answered on edge 5 after presetn rises.
+  task automatic port_apb_reset();
+    port_case = "ID read";
+    quiet_apb();
+    @(posedge pclk);
+    #(pclk_period * cycle_fraction());
+    request_probe(REG_ID, pclk_cycle + 1);
+    presetn = 0;
+    #(apb_minimum());
+    @(posedge pclk);
+    #(pclk_period * cycle_fraction());
+    presetn = 1;
+    wait (probe_done);
+    if (probe_answer - apb_rise_cycle != 5)
+      report_error($sformatf("ID read set up in pclk cycle 1 of the APB reset answered on pclk edge %0d after presetn fell, %0d after it rose, expected 5 after it rose",
+                             probe_answer - apb_fall_cycle, probe_answer - apb_rise_cycle));
+    apb_hold = 0;
+  endtask
+
+  // With a table current and a unit held in flight by lvl_ready, rst_n falls
+  // 150 ps after a pclk edge, or at a random phase, and STATUS is read once
+  // so that it is answered on pclk edge ANSWER_EDGE after the fall.
+  task automatic port_status_reset(int next, int answer_edge, bit exact);
+    logic [31:0] expected;
+
+    port_case = "STATUS read";
+    while (slice_time < 0.0 && !segment_done())
+      @(posedge clk);
+    repeat (20)
+      @(posedge pclk);
+    quiet_apb();
+    request_probe(REG_STATUS, pclk_cycle + 1);
+    wait (probe_done);
+    if (probe_error || probe_data !== 32'h0000000A)
+      report_error($sformatf("STATUS %h pslverr %b with a table current and a unit held in flight, expected 0000000a",
+                             probe_data, probe_error));
+
+    @(posedge pclk);
+    #(exact ? STATUS_FALL_NS : pclk_period * cycle_fraction());
+    request_probe(REG_STATUS, pclk_cycle + answer_edge - 1);
+    core_pulse(core_minimum() + real'(random_range(RNG_CTRL, 0, 8)) * clk_period, next);
+    lvl_hold_low = 0;
+    wait (probe_done);
+    if (exact) begin
+      expected = answer_edge <= 2 ? 32'h0000000A : 32'h00000001;
+      if (probe_error || probe_data !== expected)
+        report_error($sformatf("STATUS %h pslverr %b answered on pclk edge %0d after rst_n fell %0.0f ps after a pclk edge, expected %h",
+                               probe_data, probe_error, answer_edge, STATUS_FALL_NS * 1000.0, expected));
+    end
+    apb_hold = 0;
+  endtask
+
+  task automatic run_port_cases();
+    int segment;
+    int answer_edge;
+    segment = loaded_segment;
+    for (int round = 0; round < PORT_ROUNDS; round++) begin
+      segment = (segment + 1) % segment_count;
+      port_idle_reset(segment);
+      wait_fresh_segment(epoch);
+      segment = (segment + 1) % segment_count;
+      port_leaving_reset(segment);
+      wait_fresh_segment(epoch);
+      segment = (segment + 1) % segment_count;
+      port_pulse_reset(segment);
+      wait_fresh_segment(epoch);
+      wait_beats(out_ptr + random_range(RNG_CTRL, 1, 40));
+      lvl_hold_low = 1;
+      port_apb_reset();
+      segment = (segment + 1) % segment_count;
+      answer_edge = round < 3 ? STATUS_ANSWER_EDGES[round] : random_range(RNG_CTRL, 2, 4);
+      port_status_reset(segment, answer_edge, round < 3);
+      wait_fresh_segment(epoch);
+    end
+  endtask
+
+  // Both resets switch the bench from the first run's cases to these.
+  task automatic follow_with_ports();
+    int target;
+    target = epoch + 1;
+    $display("run %s follows %s", then_name, test_name);
+    streams_active = 0;
+    configure_ports();
+    case_name = then_name;
+    loaded_segment = -1;
+    open_cases();
+    clk_phase();
+    pulse_resets(0.0, core_minimum(), 0.1, apb_minimum(), 0);
+    wait_fresh_segment(target);
+  endtask
+
+  function automatic void report_ports();
+    $display("ports: %0d core and %0d APB resets judged at every edge, readies seen rising %0d times, %0d idle and %0d leaving cases with the handshake live, %0d STATUS reads with CORE_RESET",
+             reset_windows[DOMAIN_CORE], reset_windows[DOMAIN_APB], readies_risen, idle_hazards, leaving_hazards, status_reset_reads);
+    if (idle_hazards == 0 || leaving_hazards == 0 || status_reset_reads == 0)
+      report_error("a port case never met its handshake live, or no STATUS read showed CORE_RESET");
+  endfunction
+
   // MAIN SEQUENCE
   initial begin : main
     bench_started = 0;
@@ -1870,8 +2230,11 @@ module rdoq_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
+    case_name = test_name;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.122;
     if (!$value$plusargs("seed=%d", seed))
@@ -1895,6 +2258,8 @@ module rdoq_tb;
     end
     configure_run();
     configure_reset_additions();
+    if (then_name != "" && (then_name != "reset_ports" || test_name == "reset_ports"))
+      fail($sformatf("run '%s' cannot follow run '%s'", then_name, test_name));
 
     clk_cycle = 0;
     pclk_cycle = 0;
@@ -1964,15 +2329,20 @@ module rdoq_tb;
     fifo_depth = 0;
     traffic_done = 0;
     loaded_segment = -1;
-
-    if (!file_exists({case_dir, "/", test_name, "/segcount.hex"}))
-      fail($sformatf("missing %s/%s/segcount.hex", case_dir, test_name));
-    count_mem[0] = 32'hFFFFFFFF;
-    $readmemh({case_dir, "/", test_name, "/segcount.hex"}, count_mem);
-    segment_count = int'(count_mem[0]);
-    if (segment_count < 1 || segment_count > SEGMENT_LIMIT)
-      fail($sformatf("segcount.hex gives %0d segments", segment_count));
-    load_segment(0);
+    port_offer = 0;
+    core_rise_cycle = 0;
+    apb_rise_cycle = 0;
+    reset_window = '{0, 0};
+    reset_windows = '{0, 0};
+    lvl_hold_low = 0;
+    probe_pending = 0;
+    probe_done = 0;
+    first_part_checked = 0;
+    readies_risen = 0;
+    idle_hazards = 0;
+    leaving_hazards = 0;
+    status_reset_reads = 0;
+    open_cases();
     $display("run %s: seed %0d, clk %0.3f ns, pclk %0.1f ns, %0d segment(s)", test_name, seed, clk_period, pclk_period, segment_count);
     bench_started = STARTED;
 
@@ -1993,11 +2363,25 @@ module rdoq_tb;
         run_minimum_resets();
         run_transfer_resets();
       end
+      RESET_PORTS: begin
+        wait_fresh_segment(1);
+        run_port_cases();
+      end
       default: wait_fresh_segment(1);
     endcase
     wait_segment_done();
     wait_clk(200);
     traffic_done = 1;
+
+    // The reset_ports cases follow another run once its final checks pass.
+    if (then_name != "") begin
+      wait (first_part_checked);
+      follow_with_ports();
+      run_port_cases();
+      wait_segment_done();
+      wait_clk(200);
+      traffic_done = 1;
+    end
   end
 
 endmodule
