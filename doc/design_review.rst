@@ -195,8 +195,14 @@ Most statuses come from three runs:
      - A reset assertion near a clock edge reaches port registers and clock
        gate enables inside their setup windows.
      - Two plain flops after each reset synchronizer, so the internal reset is
-       clock-aligned; counted in the minimum reset length.
-     - bench runs ``reset_core`` and ``reset_min``; ``crossings`` check
-     - reset runs pass in both bench runs and at gate level; ``crossings``
+       clock-aligned; counted in the minimum reset length. The handshake
+       registers at the ports clear from the first of them, one edge ahead
+       of the logic behind them (commit b99a126).
+     - bench runs ``reset_core`` and ``reset_min``, ``reset_apb`` then
+       ``reset_ports``; ``crossings`` check
+     - ``reset_ports`` fails on the RTL before b99a126 and passes on it in
+       ``signoff run --only design,bench`` at commit b6d2ca3 (verification
+       notes, section "Port handshakes in reset"); the earlier reset runs
+       pass in both bench runs and at gate level; ``crossings``
        passes in the whole sign-off run (7 of 7 items), on structure only,
        with ``rst_n`` listed with its reason and not verified
