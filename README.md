@@ -30,12 +30,37 @@ against 350 ps). Open are the mutant bar, the mixed-stream rate and two
 `tool:` items (DRC markers inside the kit's SRAM abstracts, and the `rtl`
 check's random runs). Every miss stands in `signoff/pending`.
 
+Release 1.1 is built from the RTL and constraints before commit b99a126.
+That commit mends the port handshakes in the first cycle of a reset and the
+first `STATUS` read in a core reset, arms the `skid_overflow` assertion only
+after a reset, and derates the macros' setup and hold checks by 10% as the
+plan's clock plan budgets (section "RTL freeze"). No layout of the RTL and
+constraints on main has been signed off yet, so the figures below are
+release 1.1's, timed without the macros' check derate.
+
 ## RTL freeze
 
 The RTL is frozen at commit 4359f05. The die outline that the 54% starting
 utilization gave is **298.512 x 186.570 um, 55,693 um2** (`make floorplan`,
 `outline.txt`), and the locked limits hold it as a goal. From here an RTL
 change needs a reason from a report, a review or a failing test.
+
+One change has been made since, at commit b99a126, for failing tests:
+
+- The handshake registers at the ports (the skid buffers of `coef_*`,
+  `bins_*` and `lvl_*`, and the APB response registers) clear from the
+  first plain flop after each reset synchronizer, one edge ahead of the
+  logic behind them, so `coef_ready`, `bins_ready`, `lvl_valid` and
+  `apb_pready` are low while their domain is in reset.
+- `STATUS` reads bits 1 to 3 as zero whenever it shows `CORE_RESET`.
+- The assertion `skid_overflow` judges nothing until the internal reset has
+  been seen high.
+- The constraints derate the macros' setup and hold checks by 10%
+  (`-cell_check`), besides their delay arcs.
+
+The bench run `reset_apb` then `reset_ports` and the random-start runs of
+`reset_core` and `reset_min` at pinned seeds fail on the RTL before it and
+pass on it (verification notes, section "Port handshakes in reset").
 
 ## Targets and results
 
@@ -50,6 +75,12 @@ figures differ only in hold (+23.0, +13.1, +0.012 ps) and TT setup
 from one `make signoff` on a clean checkout of the flow at deb9774 (record
 "Single-route flow"); the earlier layouts' are in the record "Slew margin
 and scan_en leaves" and the record "Earlier layouts".
+
+Setup and hold include paths into and out of the macros, whose only
+Liberty view is typical, so their slacks on those paths are estimates.
+Release 1.1 timed the macros' setup and hold checks without the 10% derate
+of the plan's clock plan, which adds 5 ps to their 50 ps setup and hold
+times. Its layout was not timed again with the derate.
 
 | target | specification | release 1.1 (flow at bd41366) | release 1.0 (flow at deb9774) | run |
 |---|---|---|---|---|
