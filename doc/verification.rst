@@ -408,11 +408,11 @@ stopped run printed a line such as this one (from ``workload``)::
 
   [2000] %Fatal: rdoq_slot_clocking.sv:23: Assertion failed in rdoq_tb.dut.u_lane_gen[1].u_lane.u_forward.u_rate.u_slot_clocking: clocking: slot register changed at 2.244 ns, after the rising free_clk edge at 1.683 ns
 
-On the RTL as written, ``workload``, ``mixed``, ``reset_core``, ``reset_min``
-and ``tables`` also passed with ``+verilator+rand+reset+1`` and ``+2`` for
-``+verilator+seed+1`` to ``4``, except seed 3 from random starts, which
-stopped on ``skid_overflow`` while that assertion still judged the random
-state before the first reset. The check costs little.
+On the RTL before commit b99a126, ``workload``, ``mixed``, ``reset_core``,
+``reset_min`` and ``tables`` also passed with ``+verilator+rand+reset+1``
+and ``+2`` for ``+verilator+seed+1`` to ``4``, except seed 3 from random
+starts, which stopped on ``skid_overflow``, then still armed before the
+first reset. The check costs little.
 The best of six runs took 0.229 s of CPU time against 0.236 s without it for
 ``workload``, 1.122 s against 1.086 s for ``reset_min`` (3.3 %) and 0.287 s
 against 0.294 s for ``wrap``, on a shared machine.
