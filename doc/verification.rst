@@ -492,7 +492,9 @@ The times are SBY's wall-clock times from one ``make proofs`` run with the
 plain schedule described below, on the RTL of ``aca8826``, beside a flow run
 on the same machine. The whole target took
 29.6 minutes, and ``make proofs-fails`` took 39 s, with every fault run
-ending in FAIL, as it must. Each fault run shows that its proof can fail,
+ending in FAIL, as it must. On the RTL of ``b99a126`` every proof passed
+again, in 44 minutes beside a detailed route (``make proofs`` at commit
+3abef53); ``make proofs-fails`` was not run again. Each fault run shows that its proof can fail,
 but not every assertion was seen to fail on its own. For ``sig_load`` we
 first tried a fault in which significance reads do not wait for the copy.
 Its counterexample is deep, and neither PDR in 20 minutes nor a bounded
