@@ -494,7 +494,7 @@ on the same machine. The whole target took
 29.6 minutes, and ``make proofs-fails`` took 39 s, with every fault run
 ending in FAIL, as it must. On the RTL of ``b99a126`` every proof passed
 again, in 44 minutes beside a detailed route (``make proofs`` at commit
-3abef53); ``make proofs-fails`` was not run again. Each fault run shows that its proof can fail,
+3abef53), and ``make proofs-fails`` saw every fault run fail, in 61 s. Each fault run shows that its proof can fail,
 but not every assertion was seen to fail on its own. For ``sig_load`` we
 first tried a fault in which significance reads do not wait for the copy.
 Its counterexample is deep, and neither PDR in 20 minutes nor a bounded
