@@ -233,7 +233,7 @@ macro-paths: $(OUT)/final.odb $(OUT)/final.spef scripts/macro_paths.tcl
 	for mode in func shift; do for corner in SS TT FF; do \
 		MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/macro_paths.tcl > $(OUT)/macro_paths_$${mode}_$$corner.log 2>&1 \
 			|| { tail -5 $(OUT)/macro_paths_$${mode}_$$corner.log; exit 1; }; \
-		grep "macro: slack" $(OUT)/macro_paths_$${mode}_$$corner.log; \
+		grep -E "macro: (slack|no path found)" $(OUT)/macro_paths_$${mode}_$$corner.log; \
 	done; done
 
 # SIGN-OFF

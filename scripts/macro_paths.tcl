@@ -23,6 +23,13 @@ foreach check {max min} {
     foreach {line startpoint endpoint slack} [regexp -all -inline -line {^(\S+) \([^)]*\) (\S+) \([^)]*\)\s+(-?[0-9.]+)$} $report] {
       lappend rows [list $startpoint $endpoint $slack]
     }
+    # Shift mode holds scan_en at 1, which disables the scan flops' D inputs, and on the layout of record "Port
+    # handshake RTL, routed" OpenSTA found no path out of a macro in that mode. Any other empty report is an error.
+    if {![llength $rows] && $mode eq "shift" && $direction eq "through" && [string match "*No paths found.*" $report]} {
+      puts [format "%s %s %s out of macro: no path found (scan_en at 1 disables the scan flops' D inputs)" $mode \
+        $::env(CORNER) [expr {$check eq "max" ? "setup" : "hold"}]]
+      continue
+    }
     if {![llength $rows]} {
       puts $report
       utl::error FLW 4 "no $check path $direction a macro"
