@@ -401,3 +401,28 @@ something are beside this file.
        47.75 GB); 46 sign-off DRC markers
      - 22,072 (sign-off)
      - "Scan hold margin of 17 ps, routed"
+   * - port handshakes in reset (RTL of b99a126): ``make signoff`` on a
+       fresh clone, stopped in pass 2 of the detailed route by the
+       session's end
+     - 2
+     - detailed route (pass 2)
+     - -2.42 (global route estimate, after the repair)
+     - not taken
+     - +2.79 (worst over the corners, global route estimate)
+     - not taken
+     - 3,970 router violations after pass 1 (2 h 20 min)
+     - not taken
+     - "Port handshake RTL, routed", section "The first run"
+   * - RTL of b99a126: ``make signoff`` on a fresh clone of 88cbddc, every
+       stage once (not a release: the clock misses at SS)
+     - 2
+     - final, GDS, whole sign-off run (SIGNOFF OPEN, 25 passed);
+       ``check-clock`` fails at SS (367.9 ps insertion, 90.1 ps skew)
+     - +10.4 (sign-off)
+     - 0
+     - +12.1 (FF, sign-off)
+     - 0
+     - 0 router violations after 5 passes (2 h 20 min, 13 threads,
+       47.8 GB); 46 sign-off DRC markers
+     - 22,043 (sign-off)
+     - "Port handshake RTL, routed"
