@@ -123,7 +123,9 @@ Most statuses come from three runs:
        "Single-route flow") and on the three layouts after it (records "Slew
        margin, tree trim and scan port buffers", "Slew margin and scan_en
        leaves" and "Level buffers and band trim", 1.681% and 1.567% on the
-       last), as on the second ECO round's layout. The first
+       last), as on the second ECO round's layout; 1.680% and 1.566% on
+       the layout of the RTL of b99a126 (record "Port handshake RTL,
+       routed"). The first
        layout, with M5 straps at 5.4 um, read 0.90% VDD and 1.02% VSS.
    * - DR-10
      - medium
@@ -148,7 +150,10 @@ Most statuses come from three runs:
        route, the earliest sink, with the skew at 78.3 ps against 80 ps), and
        on release 1.1 (+23.0, +15.6 and +11.0 ps, record "Release 1.1", the
        same tree with the Vt swap's 12 ps hold margin), as in the whole runs
-       of the two ECO rounds.
+       of the two ECO rounds, and on the layout of the RTL of b99a126
+       (+28.9, +19.1 and +12.1 ps, record "Port handshake RTL, routed";
+       there a survivor macro's clock pin, the earliest sink, came 37.8 ps
+       ahead of the mean at SS, and the skew at SS missed at 90.1 ps).
    * - DR-11
      - low
      - The trellis registers more flip-flops than estimated.
@@ -203,6 +208,9 @@ Most statuses come from three runs:
      - ``reset_ports`` fails on the RTL before b99a126 and passes on it in
        ``signoff run --only design,bench`` at commit b6d2ca3 (verification
        notes, section "Port handshakes in reset"); the earlier reset runs
-       pass in both bench runs and at gate level; ``crossings``
+       pass in both bench runs and at gate level; the whole sign-off run
+       on the layout of b99a126 (record "Port handshake RTL, routed")
+       passes ``bench`` (16 of 16), ``gatesim`` (24 of 24) and ``rtl``;
+       ``crossings``
        passes in the whole sign-off run (7 of 7 items), on structure only,
        with ``rst_n`` listed with its reason and not verified

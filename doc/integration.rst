@@ -15,6 +15,11 @@ every later layout keeps. Clock, drop and view figures come from release
 1.1 (flow at bd41366, record "Release 1.1"), whose routed database is the
 same as that of the third layout after release 1.0 (flow at c0a8d2b,
 record "Level buffers and band trim"), unless a row names another run.
+Release 1.1 is built from the RTL before commit b99a126. The layout of the
+RTL on main (record "Port handshake RTL, routed") misses the clock
+insertion delay and skew at SS, 367.9 ps against 350 ps and 90.1 ps against
+80 ps, at 293.1 / 74.4 ps at TT and 253.5 / 66.6 ps at FF; its drop is
+1.680% VDD and 1.566% VSS at 91.45 mW, and its views pass the same read-back.
 
 Outline and pins
 ----------------
