@@ -178,6 +178,30 @@ routed than its estimate's latest; the insertion delay that the tree stage
 left (368.9 ps) therefore stood after the route. Release 1.1's margin at
 SS rested on that gain, which the estimate does not promise.
 
+Every clock pin's late arrival at SS, read from the tree stage's database
+(``cts.odb``, placement estimate) and from ``final.odb`` with
+``final.spef`` by a scratch script outside the flow, gives:
+
+.. code-block:: text
+
+                                      tree stage estimate   routed
+   latest register                    375.4 ps              367.9 ps
+   mean register                      327.3 ps              315.6 ps
+   registers over 350 ps              1,786                 79
+   routed minus estimate, per pin     mean -11.7 ps, from -23.3 to +3.4 ps
+   macro clock pins                   297.6 to 320.6 ps     277.8 to 304.1 ps
+
+(The trim's last round read 368.9 ps; the stage's steps after it, the
+macro clock buffers, the timing and hold repair and legalization, left
+375.4 ps, which the stage does not report.) The 79 registers over 350 ps after the route are the 32
+below lane 1's first traceback's clone 2 of the decisions clock gate
+(359.4 ps mean, 367.9 ps latest) and 47 below the clones of lane 0's and
+lane 1's forward clock gate ``forward_clock_clone_114``. Each of the twelve
+decisions gate clones drives 32 registers through two buffer levels, and
+their means run from 298.6 to 359.4 ps. The macro clock pins came 10 to
+20 ps earlier routed than estimated, more than the registers' mean gain,
+which widened the skew.
+
 Not done
 --------
 
@@ -185,7 +209,9 @@ Not done
   tree stage to reach the limit on its own estimate with margin: the delay
   buffer at the top of the tree, the leaf buffers that drive clock gates
   and the two buffer levels below each gate clone are where the latest
-  branch spends its time, and the trim should keep its best state.
+  branch spends its time, and the trim should keep its best state. The
+  per-pin comparison above was made with a scratch script, which is not
+  part of the flow.
 - The paths that set the setup of -47.1 ps on the first extraction were not
   read.
 - The layout picture (``doc/figures/routed.png``,

@@ -115,7 +115,8 @@ The sign-off run inside `make signoff` on the layout of b99a126 said
 `macros`, `exceptions`, `clocks`, `constrained` (19 of 19), `sdc`, `ir`,
 `routing` and `record`; open are `mutants`, `drc` and `goals`, all on the
 pending list. `lock` had nothing to compare in the clone, which has no
-locked limits beside it. `rtl` passed where it had stood as a `tool:` row on
+locked limits beside it; in this checkout `signoff run --only lock`
+passes. `rtl` passed where it had stood as a `tool:` row on
 every layout since the second: sign-off noted that nothing failed under
 that row, which is now removed from `signoff/pending`. `make signoff`
 then failed, after 5 h 7 min, on `check-clock` alone: every other own check
@@ -184,10 +185,10 @@ in the detailed route and 47 min in the sign-off run and the own checks
   367.9 ps against 350 ps at lane 1's first traceback's `decisions[30]`,
   and 90.1 ps against 80 ps, with the earliest sink the clock pin of lane
   1's second survivor macro, 37.8 ps ahead of the mean where the macro
-  clock step aims for 20 ps (83.0 ps over the registers alone). The tree
-  stage left its estimate's latest register at 368.9 ps, and the route
-  took only 1 ps off it, where release 1.1's route took 18.5 ps off a
-  362.5 ps estimate. The tree stage must reach the limit on its own
+  clock step aims for 20 ps (83.0 ps over the registers alone). On the tree
+  stage's database the latest register reads 375.4 ps and 1,786 registers
+  exceed 350 ps; the route took 11.7 ps off the mean and left 79 over,
+  32 of them below one clone of a traceback's decisions clock gate. The tree stage must reach the limit on its own
   estimate with margin; no repair was tried (record "Port handshake RTL,
   routed", section "The clock miss"). Issue 25 stays open on this.
 - DRC (`tool:` row): the 46 markers of M4.S.2 lie between two shapes of
