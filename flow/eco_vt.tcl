@@ -149,6 +149,97 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   if {!$swapped} break
 }
 
+# CAPTURE CLOCK STEP
+# A setup path that the swaps leave failing may end at a clock gate, which takes its clock from the gate tree, some
+# 100 ps ahead of the register that launches into it (record "Capture clock step"). The buffers of its capture clock
+# step to a slower flavour, from the leaf buffer up and one flavour at a time, until the endpoint passes. A step stays
+# only if the endpoint's setup slack rises, the setup TNS does not fall, no hold path fails, the stepped buffer's
+# sinks stay within ECO_CLOCK_SLEW_PS, and the clock's latest arrival and skew stay ECO_SKEW_MARGIN_PS inside the
+# specification's insertion delay and skew. A slower buffer only delays its sinks, so the earliest arrival never falls.
+set clock_sinks [concat [all_registers -edge_triggered -clock_pins -clock clk] \
+                   [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]]
+proc clock_span {} {
+  set latest 0
+  set earliest 1e9
+  foreach pin $::clock_sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  return [list $latest $earliest]
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc sink_slew {buffer} {
+  set worst 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc clock_fits {buffer} {
+  lassign [clock_span] latest earliest
+  return [expr {$latest <= $::env(CLOCK_INSERTION_PS) - $::env(ECO_SKEW_MARGIN_PS)
+                && $latest - $earliest <= $::env(CLOCK_SKEW_PS) - $::env(ECO_SKEW_MARGIN_PS)
+                && [sink_slew $buffer] <= $::env(ECO_CLOCK_SLEW_PS)}]
+}
+
+set failing {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  lappend failing [get_full_name [get_property $path endpoint]]
+}
+set clock_steps 0
+foreach endpoint $failing {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} continue
+  set buffer [clock_driver [clock_input [sta::sta_to_db_inst [get_cells -of_objects $pin]]]]
+  while {$buffer ne "NULL" && [get_property [get_pins $endpoint] slack_max] < 0} {
+    regexp {_(R|L|SL)$} [[$buffer getMaster] getName] -> flavour
+    foreach vt [dict get {SL {L R} L R R {}} $flavour] {
+      set master [twin $buffer $vt]
+      if {$master eq "NULL"} continue
+      set slack [get_property [get_pins $endpoint] slack_max]
+      set tns [sta::total_negative_slack_cmd max]
+      set hold [sta::worst_slack_cmd min]
+      set old [[$buffer getMaster] getName]
+      if {[swap_if $buffer $master {[get_property [get_pins $endpoint] slack_max] > $slack
+                                    && [sta::total_negative_slack_cmd max] >= $tns
+                                    && [sta::worst_slack_cmd min] >= min($hold, 0)
+                                    && [clock_fits $buffer]}]} {
+        incr clock_steps
+        puts "capture clock step at $endpoint: [$buffer getName] $old to [$master getName], slack\
+              [format %.2f $slack] to [format %.2f [get_property [get_pins $endpoint] slack_max]] ps"
+      }
+    }
+    set buffer [clock_driver [clock_input $buffer]]
+  }
+}
+lassign [clock_span] latest earliest
+puts "[llength $failing] failing setup endpoints, $clock_steps capture clock steps, clock latest\
+      [format %.1f $latest] ps, earliest [format %.1f $earliest] ps"
+
 # HOLD
 # Cells on hold paths with less than ECO_HOLD_MARGIN of slack at some corner step to a slower flavour, one flavour at
 # a time. A step stays only if it raises the hold slack of its path's endpoint, the worst hold slack does not fall,
