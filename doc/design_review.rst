@@ -17,7 +17,9 @@ Most statuses come from three runs:
   from all ones, which is what "gate level" means below.
 - ``signoff run signoff/rdoq.toml --only bench`` at commit 90b0476, after the
   testbench's reset runs were extended. It passed all twelve runs (16 of 16
-  items). The gate-level runs have not been repeated with this testbench.
+  items). The whole sign-off run on release 1.2 (record "Capture clock
+  step") ran the testbench of that time at gate level (``gatesim``, 24 of
+  24).
 - ``python3 -m pytest -q tests/test_model.py`` at commit 90b0476, 32 of 32
   model tests passed.
 
@@ -118,15 +120,11 @@ Most statuses come from three runs:
        counted at their stated figures.
      - floorplan IR record in ``runs/``; sign-off ``ir`` with the bump map
      - sign-off ``ir`` passes on the grid now built (M5 straps at 10.8 um):
-       1.682% VDD and 1.568% VSS against 2.4% at the workload, with the
-       macros at their stated figures, in the release 1.0 run (record
-       "Single-route flow") and on the three layouts after it (records "Slew
-       margin, tree trim and scan port buffers", "Slew margin and scan_en
-       leaves" and "Level buffers and band trim", 1.681% and 1.567% on the
-       last), as on the second ECO round's layout; 1.680% and 1.566% on
-       the layout of the RTL of b99a126 (record "Port handshake RTL,
-       routed"). The first
-       layout, with M5 straps at 5.4 um, read 0.90% VDD and 1.02% VSS.
+       1.679% VDD and 1.565% VSS against 2.4% at the workload, with the
+       macros at their stated figures, on release 1.2 (record "Capture clock
+       step"), and between 1.680% and 1.682% VDD on every layout since
+       release 1.0 (record "Single-route flow"). The first layout, with M5
+       straps at 5.4 um, read 0.90% VDD and 1.02% VSS.
    * - DR-10
      - medium
      - Macro hold needs two or more buffers per input when macros share one
@@ -135,25 +133,18 @@ Most statuses come from three runs:
        tree by their own buffers, ahead of the mean register arrival (35 ps
        planned, 20 ps as built, because the macros count in the skew).
      - clock-tree stage report; hold at FF in sign-off
-     - fails: with the 35 ps aim the macros came 26 to 46 ps ahead at SS
+     - fails with the 35 ps aim: the macros came 26 to 46 ps ahead at SS
        (``make cts`` of the flow at 5b8ad9b, ``cts_macro_clocks.txt``), and
-       hold fails at SS, TT and FF in the whole sign-off run. At FF 849
-       endpoints miss, 846 of them scan inputs and three of them data inputs
-       of the coefficient macros. With the 20 ps aim, hold passes at SS, TT
-       and FF in the release 1.0 run (+25.8, +14.6 and +1.6 ps, record
-       "Single-route flow"), on the layout after it (+14.3, +8.8 and
-       +3.4 ps, record "Slew margin, tree trim and scan port buffers") and on
-       the next (+15.4, +9.3 and +3.7 ps, record "Slew margin and scan_en
-       leaves") and on the one after (+23.0, +13.1 and +0.012 ps, record
-       "Level buffers and band trim"; there the macros came -13.1 to
-       31.3 ps ahead at the tree stage and one 41.9 ps ahead at SS after the
-       route, the earliest sink, with the skew at 78.3 ps against 80 ps), and
-       on release 1.1 (+23.0, +15.6 and +11.0 ps, record "Release 1.1", the
-       same tree with the Vt swap's 12 ps hold margin), as in the whole runs
-       of the two ECO rounds, and on the layout of the RTL of b99a126
-       (+28.9, +19.1 and +12.1 ps, record "Port handshake RTL, routed";
-       there a survivor macro's clock pin, the earliest sink, came 37.8 ps
-       ahead of the mean at SS, and the skew at SS missed at 90.1 ps).
+       hold failed at SS, TT and FF in the whole sign-off run, at FF on 849
+       endpoints, three of them data inputs of the coefficient macros. With
+       the 20 ps aim, hold passes at SS, TT and FF on every layout since
+       release 1.0 (record "Single-route flow"); on release 1.2 at +26.2,
+       +16.8 and +7.4 ps (record "Capture clock step"), where the macro
+       clock pins came 1.2 to 32.4 ps ahead of the mean register arrival at
+       the tree stage, lane 1's first survivor macro 36.9 ps ahead at SS
+       after the route as the earliest sink, and the skew at SS is 70.1 ps.
+       ``make macro-paths`` gives +11.8 ps of hold into a macro at FF, an
+       estimate on the macros' typical view.
    * - DR-11
      - low
      - The trellis registers more flip-flops than estimated.
@@ -209,8 +200,7 @@ Most statuses come from three runs:
        ``signoff run --only design,bench`` at commit b6d2ca3 (verification
        notes, section "Port handshakes in reset"); the earlier reset runs
        pass in both bench runs and at gate level; the whole sign-off run
-       on the layout of b99a126 (record "Port handshake RTL, routed")
-       passes ``bench`` (16 of 16), ``gatesim`` (24 of 24) and ``rtl``;
-       ``crossings``
-       passes in the whole sign-off run (7 of 7 items), on structure only,
-       with ``rst_n`` listed with its reason and not verified
+       on release 1.2 (record "Capture clock step") passes ``bench`` (16 of
+       16), ``gatesim`` (24 of 24), ``rtl`` and ``crossings`` (7 of 7
+       items), the last on structure only, with ``rst_n`` listed with its
+       reason and not verified

@@ -565,6 +565,19 @@ block's own in flat timing at a top. Scan flip-flops may swap, although
 keep their flavour. The final stage reads the swap's database
 (``FINAL_INPUT = route_vt``).
 
+A setup path that the cell swaps leave failing gets a capture clock step
+before the hold steps. Such a path can end at a clock gate's enable, whose
+clock comes from the gate tree some 100 ps ahead of the register that
+launches into it (record "Capture clock step"). The buffers of the
+endpoint's capture clock step to a slower flavour, from the leaf buffer up
+and one flavour at a time, until the endpoint passes. A step stays only if
+the endpoint gains, the setup TNS does not fall, no hold path fails, the
+buffer's sinks stay within ``ECO_CLOCK_SLEW_PS`` and the clock's latest
+arrival and skew at SS stay ``ECO_SKEW_MARGIN_PS`` (5 ps) inside the
+specification's 350 and 80 ps. A slower buffer only delays its sinks, so
+the earliest arrival never falls, and ``make check-clock`` measures the
+result on the final database.
+
 The ECO rounds (``flow/eco.tcl``, ``flow/eco_route.tcl``, ``make eco``,
 ``eco2``, ``eco3``) stay in the Makefile, off the flow's path, for a repair
 that the swap cannot make. A round repairs a routed database on its

@@ -12,14 +12,8 @@ these notes give what the chip needs to place, clock, supply and test it.
 The block is not signed off. Pin positions below come from the first routed
 layout (flow at commit 5b8ad9b on the RTL of 4359f05), whose pin constraints
 every later layout keeps. Clock, drop and view figures come from release
-1.1 (flow at bd41366, record "Release 1.1"), whose routed database is the
-same as that of the third layout after release 1.0 (flow at c0a8d2b,
-record "Level buffers and band trim"), unless a row names another run.
-Release 1.1 is built from the RTL before commit b99a126. The layout of the
-RTL on main (record "Port handshake RTL, routed") misses the clock
-insertion delay and skew at SS, 367.9 ps against 350 ps and 90.1 ps against
-80 ps, at 293.1 / 74.4 ps at TT and 253.5 / 66.6 ps at FF; its drop is
-1.680% VDD and 1.566% VSS at 91.45 mW, and its views pass the same read-back.
+1.2 (RTL of commit b99a126, flow at 071fd6b, record "Capture clock step"),
+unless a row names another run.
 
 Outline and pins
 ----------------
@@ -93,12 +87,11 @@ counters is held still while the APB side takes it (plan, section "Clocks,
 resets and test").
 
 The figures are from ``make check-clock`` on ``final.odb`` with ``final.spef``
-of release 1.1 (flow at bd41366, record "Release 1.1"), the same as on the
-third layout after release 1.0 (flow at c0a8d2b, record "Level buffers and
-band trim"), whose tree stage sizes the level buffers up and trims the
-delay buffers over a band; the layout before it gave 360.1 ps and 63.1 ps at
-SS, and release 1.0 369.4 ps and 74.5 ps. The arrivals carry the
-constraints' 5% late derate.
+of release 1.2 (record "Capture clock step"). Its tree stage groups the
+clock gates by four within 30 um, buffers the trunk wires at least every
+50 um and trims the delay buffers back to its best round (record "Clock
+gate groups and tree buffer distance"); release 1.1 gave 344.0 ps and
+78.3 ps at SS. The arrivals carry the constraints' 5% late derate.
 The specification's limits are 350 ps insertion delay and 80 ps skew, binding
 at SS.
 
@@ -111,26 +104,30 @@ at SS.
      - skew, all sinks
      - skew, registers alone
    * - SS
-     - 344.0 ps
-     - 307.6 ps
-     - 78.3 ps
-     - 61.5 ps
-   * - TT
-     - 278.9 ps
-     - 244.7 ps
+     - 332.8 ps
+     - 299.7 ps
      - 70.1 ps
-     - 57.7 ps
+     - 59.3 ps
+   * - TT
+     - 264.4 ps
+     - 236.8 ps
+     - 59.3 ps
+     - 51.0 ps
    * - FF
-     - 244.9 ps
-     - 211.4 ps
-     - 66.8 ps
-     - 56.3 ps
+     - 232.3 ps
+     - 203.1 ps
+     - 58.6 ps
+     - 51.0 ps
 
 The figures are from ``make check-clock`` on ``final.spef``. The macro clock
 pins are taken off the tree and fed about 20 ps ahead of the mean register
-arrival (-13.1 to 31.3 ps at the tree, ``cts_macro_clocks.txt``). At SS the
-earliest macro pin arrives 41.9 ps ahead of the mean and sets the earliest
-sink, so the skew over all sinks is 16.8 ps above the registers' own.
+arrival (276.9 to 308.1 ps at the tree stage against a mean register
+arrival of 309.3 ps, ``cts_clock.txt``). At SS the earliest macro pin,
+lane 1's first survivor macro, arrives 36.9 ps ahead of the mean and sets
+the earliest sink, so the skew over all sinks is 10.8 ps above the
+registers' own. Three clock buffers are a slower flavour than the rest of
+the tree: the Vt swap on the routed database stepped them to give two
+clock gate enables their setup time (record "Capture clock step").
 
 Port timing budgets
 -------------------
@@ -283,14 +280,18 @@ at integration.
      - VDD
      - VSS
      - run
-   * - release 1.1 (flow at bd41366), peak workload (91.57 mW at TT)
-     - 1.681% (11.8 mV), worst at lane 0's table macro (75.0, 51.3 um)
-     - 1.567% (11.0 mV), same place
-     - sign-off ``ir``, record "Release 1.1"
+   * - release 1.2 (flow at 071fd6b), peak workload (91.35 mW at TT)
+     - 1.679% (11.8 mV), worst at lane 0's table macro (75.0, 51.3 um)
+     - 1.565% (11.0 mV), same place
+     - sign-off ``ir``, record "Capture clock step"
    * - same, scaled linearly to 1.25 times the power (not measured)
      - 2.10%
      - 1.96%
      - from the row above
+   * - release 1.1 (flow at bd41366), peak workload (91.57 mW at TT)
+     - 1.681% (11.8 mV), worst at lane 0's table macro (75.0, 51.3 um)
+     - 1.567% (11.0 mV), same place
+     - sign-off ``ir``, record "Release 1.1"
    * - third layout after release 1.0 (flow at c0a8d2b), peak workload (91.57 mW at TT)
      - 1.681% (11.8 mV), worst at lane 0's table macro (75.0, 51.3 um)
      - 1.567% (11.0 mV), same place
@@ -335,10 +336,9 @@ at integration.
 Percentages are of 0.70 V. The macros are counted at the specification's
 figures (4.0, 2.5 and 1.2 mW), so the macro share is an estimate.
 
-The drop maps below are from the run of the record "Slew margin and scan_en
-leaves" (``make drop-maps``, ``scripts/drop_map.py``, from the node voltages
-of that run's ``ir`` check); the worst points of release 1.0 and of the layout
-after it were the same, to the figures given below.
+The drop maps below are from release 1.2 (``make drop-maps``,
+``scripts/drop_map.py``, from the node voltages of that run's ``ir``
+check).
 Each pixel is 1 um and shows the worst drop of the cell terminals in it, from
 blue (none) to red (the rail's worst); the macros' areas are dark, since
 each macro is one node at its supply terminal. The worst point of both
@@ -370,10 +370,8 @@ Views
 - ``rdoq_func.sdc`` and ``rdoq_shift.sdc``, the constraints of each mode.
 
 The views need the whole flow first (``make final``), which takes hours.
-They were built from release 1.1 (flow at bd41366, record "Release 1.1"),
-as from the third layout after release 1.0 before it (flow at c0a8d2b,
-record "Level buffers and band trim"), and read back: the abstract
-under a top that holds one instance, the netlists and each mode's
+They were built from release 1.2 (record "Capture clock step") and read
+back: the abstract under a top that holds one instance, the netlists and each mode's
 constraints on their own. Every judged port group of each model agrees with
 the flat block's port timing within 5 ps; the ``scan_*`` outputs' latest
 arrival within 0.4 ps. On release 1.0 the models gave that arrival 12.9,

@@ -196,3 +196,11 @@ layout). After its three steps (2,379, 89 and 831 cells) the estimate read
 buffer, ``HB4xp67`` at 154.8 ps, at the output of a lane's table buffer
 register (which hold repair inserted it was not traced). The
 detailed route started at 09:25.
+
+The route ended with 0 violations after 7 passes, and the run reached the
+sign-off run, which failed on setup at SS at two clock gate enables
+(-18.06 ps), while ``make check-clock`` passed at every corner: 327.5 ps
+insertion delay and 64.7 ps skew at SS, against 367.9 and 90.1 ps on the
+layout of record "Port handshake RTL, routed". The record "Capture clock
+step" gives the route, the first sign-off and the repair of the two
+paths.

@@ -451,3 +451,32 @@ something are beside this file.
      - not measured
      - "Clock gate groups and tree buffer distance", section "The first
        run"
+   * - gate groups of 30 um, a tree buffer every 50 um: ``make signoff``
+       on a clone of ``be94b4a`` that took in ``c56691e`` and ``9c69356``
+       (RTL of ``b99a126``); the clock meets at every corner, setup fails
+       at SS
+     - 2
+     - final, GDS, whole sign-off run (SIGNOFF FAIL, 23 passed: ``slack``
+       and ``record`` fail); ``check-clock`` passes (327.5 ps, 64.7 ps
+       at SS)
+     - -18.06 (sign-off; two clock gate enables)
+     - -33.0
+     - +7.33 (sign-off)
+     - 0
+     - 0 router violations after 7 passes (2 h 42 min, 13 threads,
+       47.8 GB); 46 sign-off DRC markers
+     - 22,063 (sign-off)
+     - "Clock gate groups and tree buffer distance", section "The run";
+       "Capture clock step", section "Route and first sign-off"
+   * - release 1.2: the same clone after ``071fd6b`` (capture clock step
+       in the Vt swap), ``make signoff`` again from the Vt swap stage
+     - 2
+     - final, GDS, whole sign-off run (SIGNOFF OPEN, 25 passed);
+       ``make signoff`` exits 0; ``check-clock`` 332.8 ps, 70.1 ps at SS
+     - +2.06 (sign-off)
+     - 0
+     - +7.37 (FF, sign-off)
+     - 0
+     - the same route; 46 sign-off DRC markers
+     - 22,063 (sign-off)
+     - "Capture clock step"
