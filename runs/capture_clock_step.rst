@@ -123,8 +123,12 @@ Results
 The sign-off run said **SIGNOFF OPEN, 25 passed**; open are ``mutants``
 (25 of 30, the same five survivors), ``drc`` (the same 46 M4.S.2 markers,
 ``tool:``) and ``goals`` (the mixed-stream rate 0.5458), all on the
-pending list. ``slack`` passed 45 of 45 and ``record`` 17 of 17. Every own
-check passed and rejected its bad input.
+pending list. ``slack`` passed 45 of 45 and ``record`` 17 of 17, against
+release 1.1's figures. Every own check passed and rejected its bad input.
+``signoff run signoff/rdoq.toml --record -j 10`` on the same clone then
+said SIGNOFF OPEN, 24 passed, with the same three open, and wrote this
+layout's figures into ``runs/signoff.csv`` (setup 2.056 ps, hold 7.374 ps,
+cell area 22,063.3 um2, wire 876,422 um, power 91.35 mW).
 
 .. list-table::
    :header-rows: 1

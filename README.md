@@ -116,7 +116,9 @@ list. `lock` had nothing to compare in the clone, which has no locked
 limits beside it; in this checkout `signoff run --only lock` passes.
 Every own check passed and rejected its bad input, and `make signoff`
 exited 0. `record` passed against the figures in `runs/signoff.csv`,
-those of release 1.1's `--record` run.
+then those of release 1.1. A `signoff run --record` on the same layout
+(SIGNOFF OPEN, 24 passed, the same three open) then wrote release 1.2's
+figures into `runs/signoff.csv`.
 
 The runs table and the records of the runs are in `runs/`.
 
