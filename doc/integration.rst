@@ -389,11 +389,12 @@ Open items
 - The sign-off deck marks 46 M4 spacings inside the kit's SRAM abstracts,
   between a signal pin and the macro's own supply pin; the block's own M4
   keeps its spacing to the macros' supply pins (``make check-macro-pins``).
-- Insertion delay and skew at SS pass with 344.0 and 78.3 ps against 350
-  and 80 ps; the skew margin is 1.7 ps.
-- Setup passes with 13.7 ps at SS and hold with 11.0 ps at FF, against the
-  Vt swap's 12 ps hold margin; flat timing of the block inside a top has
-  not been run.
+- Insertion delay and skew at SS pass with 332.8 and 70.1 ps against 350
+  and 80 ps; the skew margin is 9.9 ps.
+- Setup passes with 2.1 ps at SS, at a clock gate enable, and hold with
+  7.4 ps at FF, against the Vt swap's 12 ps hold margin (sign-off run of
+  release 1.2, record "Capture clock step"); flat timing of the block
+  inside a top has not been run.
 - The mutant check catches 25 of 30 general mutants against a bar of 26.
 - Mixed streams run at 0.55 coefficients per lane per cycle against the 0.99
   goal (review item DR-12).

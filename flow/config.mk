@@ -161,9 +161,9 @@ SETUP_MARGIN = 10
 HOLD_MARGIN = 15
 # The shift-mode hold repair (flow/scan_hold.tcl) repairs scan paths to SCAN_HOLD_MARGIN by the placement estimate.
 # A run at 17 ps (record "Scan hold margin of 17 ps, routed") inserted 270 buffers against 33, and the worst hold
-# path at FF, a flop's output straight into the next flop's scan input, came out at 7.2 ps against 11.0 ps at 15 ps.
-# The stage had inserted nothing on that path at either margin; the new route made its capture clock 4.0 ps later
-# (its leaf buffer 6.9 ps slower). So the margin stays at the tree's 15 ps, with which the flow rebuilt release 1.1.
+# path at FF, a flop's output straight into the next flop's scan input, came out at 7.2 ps against release 1.1's
+# 11.0 ps at 15 ps. The stage had inserted nothing on that path at either margin; the new route made its capture clock
+# 4.0 ps later (its leaf buffer 6.9 ps slower). So the margin stays at the tree's 15 ps.
 SCAN_HOLD_MARGIN = 15
 export CLOCK_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_GATE_SINKS SETUP_MARGIN HOLD_MARGIN SCAN_HOLD_MARGIN
 export CTS_TRIM_BAND CTS_TRIM_SKEW CTS_LEVEL_BUFFER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
