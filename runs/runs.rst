@@ -480,3 +480,16 @@ something are beside this file.
      - the same route; 46 sign-off DRC markers
      - 22,063 (sign-off)
      - "Capture clock step"
+   * - release 1.2 rebuilt: one ``make signoff`` on a fresh clone of
+       ``d64740b`` (5 h 3 min)
+     - 2
+     - final, GDS, whole sign-off run (SIGNOFF OPEN, 25 passed);
+       ``make signoff`` exits 0; ``check-clock`` 332.8 ps, 70.1 ps at SS
+     - +2.06 (sign-off)
+     - 0
+     - +7.37 (FF, sign-off)
+     - 0
+     - 0 router violations after 7 passes (2 h 11 min, 13 threads,
+       47.8 GB); 46 sign-off DRC markers
+     - 22,063 (sign-off)
+     - "Release 1.2 rebuilt on a fresh clone"

@@ -65,7 +65,11 @@ read them, and reached the sign-off run, which failed on setup at SS; the
 clone then took in 071fd6b, and `make signoff` ran again from the Vt swap
 stage, the first stage whose files had changed. So every stage ran once
 on the files of 071fd6b, and `signoff run signoff/rdoq.toml -j 11` and the
-project's own checks judged the result. The "release 1.1" column comes
+project's own checks judged the result. One `make signoff` on a fresh
+clone of d64740b, every stage once from an empty `build/`, rebuilt the
+same layout: the same figures, SIGNOFF OPEN with 25 passed, and `record`
+passing against `runs/signoff.csv` (record "Release 1.2 rebuilt on a
+fresh clone"). The "release 1.1" column comes
 from one `make signoff` on a fresh clone of the flow at commit bd41366, on
 the RTL and constraints before b99a126 (record "Release 1.1", section
 "Results"); the earlier layouts' figures are in the records "Port
@@ -169,11 +173,11 @@ that it must reject
 checks (four at a time) run side by side, and the target fails when either
 fails. Before detailed routing it adds a swap file under `/var/cache/rdoq`
 where memory and swap together are below 96 GB, which needs root
-(`scripts/swap.sh`). On this machine (15 cores, 47 GB) the stages of
-release 1.2 took about 6 h 10 min summed over its restarts: 55 min in the
-clock tree stage, 2 h 52 min in the detailed route, 22 min in the Vt swap
-and 50 min in the sign-off run and the own checks (release 1.1, in one
-run: 4 h 22 min).
+(`scripts/swap.sh`). On this machine (15 cores, 47 GB) the rebuild of
+release 1.2 on a fresh clone took 5 h 3 min: 33 min in the clock tree
+stage, 2 h 18 min in the detailed route, 29 min from extraction to the
+GDS and 48 min in the sign-off run and the own checks (record "Release
+1.2 rebuilt on a fresh clone").
 `make proofs` runs the mutant survivors' equivalence proofs (about 30 minutes), outside CI.
 
 ## Open items
