@@ -242,7 +242,7 @@ macro-paths: $(OUT)/final.odb $(OUT)/final.spef scripts/macro_paths.tcl
 # reject. Sign-off exits 0 when every failing check stands in signoff/pending.
 OWN_CHECKS = check-floorplan check-floorplan-fails check-clock check-clock-fails check-slvt check-slvt-fails \
 	check-macro-pins check-macro-pins-fails scan-sim scan-sim-fails xprop-sim xprop-sim-fails views views-fails \
-	bench-clocking bench-clocking-fails mutant2-select mutant2-select-fails
+	bench-clocking bench-clocking-fails mutant2-select mutant2-select-fails bench-fails-level-done
 
 # The sign-off run and the own checks run side by side, on SIGNOFF_JOBS and OWN_CHECK_JOBS cores; the target fails
 # when either fails, after both have ended.
@@ -285,10 +285,11 @@ function:
 	python3 -m pytest -q tests/test_model.py
 	signoff run signoff/rdoq.toml --only $(FUNCTION_CHECKS) --out build/signoff/rdoq.function
 
-# The function checks and the flow up to detailed placement share nothing, so CI runs them side by side.
+# The function checks, the flow up to detailed placement and the bench on the inverted final-level write completion
+# share nothing, so CI runs them side by side.
 .PHONY: ci-layout
 ci:
-	$(MAKE) --output-sync=recurse -j2 function ci-layout
+	$(MAKE) --output-sync=recurse -j3 function ci-layout bench-fails-level-done
 
 ci-layout:
 	$(MAKE) THREADS=8 detail-place
@@ -558,26 +559,48 @@ mutant2-select-fails: tests/proofs/mutant2_select.sv
 	test "$$(grep -c '^FAIL mutant 2 select: [1-9][0-9]* of 5136 words differ' $(MUTANT2_DIR)/fault.log)" = 3
 
 # BENCH ON A MUTANT
+# Each target builds the bench on a copy of the RTL with one mutant (tests/proofs/mutant_copy.py) and sees one run fail.
 # Sign-off mutant 107 (no prefetch of the next survivor word in lane 1, slot 0) leaves the peak rate and every level
-# as they are, and only the mixed run's rate floor catches it. The bench is built on a copy of the RTL with the mutant.
-.PHONY: bench-fails
+# as they are, and only the mixed run's rate floor catches it.
+# The inverted level_done in the lane's final-level writes (variant level_done_inverted) writes every group's final
+# levels twice. The second write applies the same classes, so the levels change only where the other slot's write
+# delays the second one until the traceback offers the next group's classes: its completion then takes them unwritten,
+# and that group leaves with its write-back levels. The wrap run at its pinned seed meets that case, and the check
+# takes the run's plus arguments from design.json so that it judges the sign-off bench's own run.
+.PHONY: bench-fails bench-fails-level-done
 
 BENCH_DIR = build/bench_mutants
+BENCH_FAILS_INPUTS = tests/proofs/mutant_copy.py $(RTL_FILES) $(SRAM_MODELS) tests/proofs/icg_model.sv tb/rdoq_tb.sv
+WRAP_RUN := $(shell python3 -c 'import json; print(*[run for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if run.split()[0] == "+test=wrap"])' 2>/dev/null)
 
-bench-fails: tests/proofs/mutant_copy.py $(RTL_FILES) $(SRAM_MODELS) tests/proofs/icg_model.sv tb/rdoq_tb.sv
-	rm -rf $(BENCH_DIR)/mutant107
-	python3 tests/proofs/mutant_copy.py mutant107 $(BENCH_DIR)/mutant107/rtl
+# $(1) is the variant, built into $(BENCH_DIR)/$(1)/obj/bench.
+define bench_on_mutant
+	rm -rf $(BENCH_DIR)/$(1)
+	python3 tests/proofs/mutant_copy.py $(1) $(BENCH_DIR)/$(1)/rtl
 	files=$$(for file in $(RTL_FILES); do \
-		copy=$(BENCH_DIR)/mutant107/rtl/$$(basename $$file); if [ -f $$copy ]; then echo $$copy; else echo $$file; fi; \
+		copy=$(BENCH_DIR)/$(1)/rtl/$$(basename $$file); if [ -f $$copy ]; then echo $$copy; else echo $$file; fi; \
 	done); \
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-		--top-module rdoq_tb -Mdir $(BENCH_DIR)/mutant107/obj -o bench \
+		--top-module rdoq_tb -Mdir $(BENCH_DIR)/$(1)/obj -o bench \
 		tests/proofs/icg_model.sv $(SRAM_MODELS) $$files tb/rdoq_tb.sv \
-		> $(BENCH_DIR)/mutant107/build.log 2>&1 || { tail -25 $(BENCH_DIR)/mutant107/build.log; false; }
+		> $(BENCH_DIR)/$(1)/build.log 2>&1 || { tail -25 $(BENCH_DIR)/$(1)/build.log; false; }
+endef
+
+bench-fails: $(BENCH_FAILS_INPUTS)
+	$(call bench_on_mutant,mutant107)
 	timeout 120 $(BENCH_DIR)/mutant107/obj/bench +test=mixed +period_ns=1.122 > $(BENCH_DIR)/mutant107/mixed.log 2>&1
 	grep "^mismatch: mixed_throughput 0\.[0-9]* is below 0.5350" $(BENCH_DIR)/mutant107/mixed.log
 	grep "^BENCH FAIL" $(BENCH_DIR)/mutant107/mixed.log
 	! grep "^BENCH PASS" $(BENCH_DIR)/mutant107/mixed.log
+
+bench-fails-level-done: $(BENCH_FAILS_INPUTS)
+	test -n "$(WRAP_RUN)"
+	$(call bench_on_mutant,level_done_inverted)
+	timeout 120 $(BENCH_DIR)/level_done_inverted/obj/bench $(WRAP_RUN) +period_ns=1.122 \
+		> $(BENCH_DIR)/level_done_inverted/wrap.log 2>&1; echo "exit status $$?"
+	grep "^mismatch: segment [0-9]* beat [0-9]* (unit [0-9]* beat [0-9]*): expected data" $(BENCH_DIR)/level_done_inverted/wrap.log
+	grep "^BENCH FAIL" $(BENCH_DIR)/level_done_inverted/wrap.log
+	! grep "^BENCH PASS" $(BENCH_DIR)/level_done_inverted/wrap.log
 
 # SLOT REGISTER CLOCKING
 # The slot registers of every rate unit may change only at a rising edge of their clock (tb/rdoq_slot_clocking.sv).

@@ -64,7 +64,7 @@
       "+test=apb",
       "+test=descerr",
       "+test=edge",
-      "+test=wrap",
+      "+test=wrap +seed=25",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_apb +then=reset_ports",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+3",

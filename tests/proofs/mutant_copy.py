@@ -72,6 +72,16 @@ VARIANTS = {
         ],
     },
 
+    # The completion of a final-level write inverted in the lane: each group's
+    # levels are written twice, and where the second write ends once the
+    # traceback offers the next group's classes, that group is never written.
+    "level_done_inverted": {
+        "rtl/rdoq_lane.sv": [(
+            "      if (level_done) begin\n        level_service[level_done_slot] <= 1'b0;",
+            "      if (!(level_done)) begin\n        level_service[level_done_slot] <= 1'b0;",
+        )],
+    },
+
     # faults for the proofs' own failing runs
     "fault10": {
         "rtl/rdoq_table_load.sv": [(
