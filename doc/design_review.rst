@@ -41,7 +41,9 @@ Most statuses come from three runs:
        configuration.
      - bench run ``wrap`` (every ring wraps twice, every level checked);
        gate-level runs from random starts
-     - passes: ``wrap`` on RTL in both bench runs, and at gate level in the
+     - passes: ``wrap`` on RTL in both bench runs, at bench seed 25 since
+       the seed was pinned (verification notes, section "Final-level
+       writes"), and at gate level at its default seed in release 1.2's
        whole sign-off run
    * - DR-2
      - high

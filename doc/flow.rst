@@ -770,10 +770,16 @@ it, these checks of our own, each also on an input that it must reject:
        vector, the 256 one-hot vectors and 64 random vectors at three seeds
        (verification notes, section "Mutant survivors")
      - the select with offset bit 4 inverted, inside the vector
+   * - ``bench-fails-level-done``
+     - the sign-off bench's ``wrap`` run, with the plus arguments that
+       ``design.json`` gives it, ends in BENCH FAIL on a level when built on
+       a copy of the RTL with the lane's final-level write completion
+       inverted (verification notes, section "Final-level writes")
+     - the ``wrap`` run at its default seed, which passes with that fault
 
 ``make ci`` runs the sign-off checks ``lock``, ``design`` and ``bench``
 (``FUNCTION_CHECKS`` adds ``mutants`` once the testbench passes), the flow
 through detailed placement with eight threads, both floorplan checks, and
-``signoff run --early`` on the placed database. The sign-off checks run
-beside the flow, since neither reads what the other writes. Any failure
+``signoff run --early`` on the placed database, and ``bench-fails-level-done``.
+The three run side by side, since none reads what another writes. Any failure
 stops it with a non-zero exit.

@@ -12,7 +12,7 @@ interface states for it with two lanes (Cefalonia-RDOQ interface, section
 ``backpressure``, ``tables`` and ``slices`` stress ``lvl_ready`` stalls, table reloads and table binding under
 stalls, ``descerr`` sends every kind of descriptor error, ``edge`` holds
 full-scale coefficients and near ties of the trellis, ``wrap`` wraps every
-ring twice, ``apb`` exercises every register and error response, and
+ring twice at bench seed 25 (section "Final-level writes"), ``apb`` exercises every register and error response, and
 ``reset_core``, ``reset_apb`` and ``reset_min`` apply both resets in traffic,
 at their minimum lengths and across a snapshot transfer (section "Reset
 runs"). ``reset_apb`` then goes on with the ``reset_ports`` cases, which
@@ -649,6 +649,67 @@ Weaknesses
 - The port and ``STATUS`` checks of section "Port handshakes in reset" run
   only in the ``reset_ports`` cases. The sign-off bench runs two random
   starts, one seed each for ``reset_core`` and ``reset_min``.
+- The inverted final-level write completion is caught at one pinned seed
+  of the ``wrap`` run, through the cycles at which two slots' writes meet,
+  which a change to the lane's schedule can move (section "Final-level
+  writes"). ``make bench-fails-level-done`` then fails in CI. The doubled
+  ring accesses of groups whose levels stay right are not checked.
+
+Final-level writes
+------------------
+
+The lane writes each group's final levels as a read-modify-write of its ring
+word. The traceback of a slot offers the group's classes, the lane asks the
+coefficient store for the word and marks the slot in service, and the
+completion (``level_done``) clears the mark and takes the classes from the
+traceback. A fault that inverts the completion's test in the lane, ``if
+(!(level_done))`` in place of ``if (level_done)`` in the block that clears
+``level_service`` (variant ``level_done_inverted`` of
+``tests/proofs/mutant_copy.py``), clears the mark in the cycles without a
+completion and keeps it in the cycle of one. Each group's word is then read
+and written twice. The second write applies the same classes, and Z, O and G
+applied twice give the same word, so most groups leave as they should. The
+levels change where the other slot's write comes between the two, so that the
+second write ends in the cycle in which the traceback offers the next group's
+classes: its completion takes them, they are never written, and that group
+leaves with the forward pass's write-back levels in place of its final ones.
+
+Measured on own Verilator 5.046 builds of the RTL (unchanged since
+``b99a126``), with and without the fault:
+
+- With the runs as they stood at ``25eec7e``, all twelve passed with the
+  fault. No level, cost or tag differed; ``lane_throughput`` read 1.0063
+  against 1.0031 and ``mixed_throughput`` 0.5510 against 0.5458, and the
+  ``lvl_*`` beats left in other cycles. The interface leaves the cycles of
+  the beats free and holds the two rates to floors only, so no check reads
+  that.
+- At bench seeds 1 to 150 (``+seed=N``), ``wrap`` failed on a level at 22
+  seeds with the fault. ``workload``, ``mixed``, ``backpressure``,
+  ``tables``, ``descerr``, ``edge`` and ``slices`` failed at none of the 150
+  each. ``wrap`` mixes every size under random ``lvl_ready`` stalls and 10%
+  coefficient gaps, which brings both slots' tracebacks to the write port a
+  few cycles apart.
+- The RTL as written passed ``wrap`` at each of the 22 seeds.
+
+The sign-off bench runs ``wrap`` at ``+seed=25`` (``design.json``). With the
+fault, the run ends in BENCH FAIL on unit 12::
+
+  mismatch: segment 0 beat 130 (unit 12 beat 0): expected data ffd200000044ff15ff66000000000000 cost 00000000 tag 0b last 0, got data 000000000000ff15ff66000000000000 cost 00000000 tag 0b last 0
+
+``signoff run signoff/rdoq.toml --only design,bench,coverage,mutants -j 7``
+ran on a clone of ``25eec7e`` with the seed and on one without it. Both
+passed design, bench (16 of 16) and coverage (99.752% of lines, 99.133% of
+branches, the same list of lines not reached), and both left mutants at 25
+of 30 and 18 of 20 with the same survivors. The ``wrap`` run at seed 25 has
+not run at gate level, since the sign-off gate-level runs need the synthesis
+and final netlists of a flow run; release 1.2's sign-off ran ``wrap`` at its
+default seed.
+
+``make bench-fails-level-done`` builds the bench on a copy of the RTL with
+the fault in ``build/bench_mutants`` and requires the ``wrap`` run, with the
+plus arguments that ``design.json`` gives it, to end in BENCH FAIL on a
+level. It runs in ``make ci`` and among the own checks of ``make signoff``.
+Before the seed was pinned it failed, since the run passed.
 
 Gate-level runs of our own
 --------------------------

@@ -155,9 +155,11 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
 synthesis and the flow through detailed placement, the floorplan and scan
-target check (and its run on a wrong settings file, which must fail), and
-`signoff run --early` on the placed database. The sign-off function checks
-and the flow run side by side. `.ci/run` calls it.
+target check (and its run on a wrong settings file, which must fail),
+`signoff run --early` on the placed database, and the bench's `wrap` run on
+a copy of the RTL with the final-level write completion inverted, which
+must fail (verification notes, section "Final-level writes"). The sign-off
+function checks, the flow and that run go side by side. `.ci/run` calls it.
 
     make signoff
 
@@ -166,8 +168,9 @@ signoff/rdoq.toml` in full, and then the project's own checks: the floorplan
 and scan targets, insertion delay and skew at each corner, the SLVT share,
 the block's M4 spacing to the macros' supply pins, a scan shift through
 every chain, a four-state run from reset, the hand-off views (`make views`),
-the slot registers' clocking in every bench run and the select of mutant 2
-in Verilator, each also on an input
+the slot registers' clocking in every bench run, the select of mutant 2
+in Verilator and the `wrap` run on the inverted final-level write
+completion, each also on an input
 that it must reject
 (flow notes, section "Checks"). The sign-off run (11 cores) and the own
 checks (four at a time) run side by side, and the target fails when either
@@ -197,6 +200,13 @@ GDS and 48 min in the sign-off run and the own checks (record "Release
   shows. `make bench-clocking-fails` catches it with a check bound inside the
   rate unit, which the sign-off bench may not carry (verification notes,
   sections "Mutant survivors" and "Clocking of the slot registers").
+- The sign-off bench runs `wrap` at bench seed 25, the seed at which it
+  catches an inverted final-level write completion in the lane. Release
+  1.2's sign-off ran `wrap` at its default seed. At seed 25 the run has
+  passed on the RTL (`signoff run --only design,bench,coverage,mutants`,
+  with the same coverage and mutant results as before), but not at gate
+  level, which needs a flow run's netlists. The fault is caught at that
+  one seed only (verification notes, section "Final-level writes").
 - Setup at SS passes by 2.1 ps, at the enable of a clone of lane 1's head
   clock gate. Its path from `head_index[0]` runs through eleven load
   buffers, all SLVT, and the gate's clock comes from the gate tree about
