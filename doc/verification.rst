@@ -705,6 +705,11 @@ not run at gate level, since the sign-off gate-level runs need the synthesis
 and final netlists of a flow run; release 1.2's sign-off ran ``wrap`` at its
 default seed.
 
+``signoff run signoff/rdoq.toml --only design,bench -j 2`` on a clone of
+``bb7e878`` with the fault written into ``rtl/rdoq_lane.sv`` failed bench on
+run ``test=wrap,seed=25`` alone, on the same mismatch, and passed the other
+fifteen items.
+
 ``make bench-fails-level-done`` builds the bench on a copy of the RTL with
 the fault in ``build/bench_mutants`` and requires the ``wrap`` run, with the
 plus arguments that ``design.json`` gives it, to end in BENCH FAIL on a
